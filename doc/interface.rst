@@ -67,19 +67,19 @@ Line ``L`` carries the consumption pointers of connections ``8L`` to
 Receive event descriptor
 ------------------------
 
-=============  ==========  ============================================================
-bits           field       meaning
-=============  ==========  ============================================================
-``[127:124]``  ``op``      operation, see below
-``[123:112]``  ``conn``    connection ID (``DATA``, ``OPEN``, ``CLOSE``)
-``[119:112]``  ``addr``    register address (``REG_WRITE``, ``REG_READ``)
-``[111:80]``   ``seq``     ``DATA``: SEG.SEQ. ``OPEN``: the first expected sequence (IRS+1)
-``[79:64]``    ``len``     ``DATA``: SEG.LEN, payload bytes
-``[63:32]``    ``tsval``   ``DATA``: SEG.TSval. ``OPEN``: the first TS.Recent. ``REG_WRITE``: the value
-``[31:28]``    ``buf_log2``  ``OPEN``: receive buffer of 4 KiB shifted left by this; values above 9 count as 9
-``[27:24]``    ``wscale``  ``OPEN``: window scale shift; values above 14 count as 14
-``[23:0]``     reserved    not read
-=============  ==========  ============================================================
+=============  ============  ============================================================
+bits           field         meaning
+=============  ============  ============================================================
+``[127:124]``  ``op``        operation, see below
+``[123:112]``  ``conn``      connection ID (``DATA``, ``OPEN``, ``CLOSE``)
+``[119:112]``  ``addr``      register address (``REG_WRITE``, ``REG_READ``)
+``[111:80]``   ``seq``       ``DATA``: SEG.SEQ. ``OPEN``: the first expected sequence (IRS+1)
+``[79:64]``    ``len``       ``DATA``: SEG.LEN, payload bytes
+``[63:32]``    ``tsval``     ``DATA``: SEG.TSval. ``OPEN``: the first TS.Recent. ``REG_WRITE``: the value
+``[31:28]``    ``buf_log2``  ``OPEN``: buffer of 4 KiB shifted left by this; above 9 counts as 9
+``[27:24]``    ``wscale``    ``OPEN``: window scale shift; above 14 counts as 14
+``[23:0]``     reserved      not read
+=============  ============  ============================================================
 
 =======  ===============  ==================================================================
 ``op``   name             action
@@ -124,7 +124,7 @@ and still queued may see either the old or the new value.
 address    name              bits   reset       function
 =========  ================  =====  ==========  ==========================================================
 ``0x00``   ``ID``            32     0x41434B08  read only; bits 7:0 give ``BANKS``
-``0x01``   ``MSS``           16     1460        maximum segment size in bytes, for the ACK rules and silly-window avoidance
+``0x01``   ``MSS``           16     1460        maximum segment size in bytes, for the ACK rules and silly-window avoidance; must not be 0
 ``0x02``   ``DACK_TIMEOUT``  15     12000       delayed-ACK timeout in ticks
 ``0x03``   ``TICK_LEN``      16     16          tick length in units of 256 ``core_clk`` cycles; writes below 16 set 16
 ``0x04``   ``STATUS``        32     0           read only; bit 0 is 1 once the init pass has ended
@@ -222,10 +222,11 @@ Pointer updates
 ---------------
 
 Each snooped line gives one pointer update to each of its eight connections.
-A pointer ``p`` with ``p - consumed < 0`` (signed) is stale and is ignored.
-Otherwise ``consumed`` becomes ``p``. A closed context sends nothing. For an
-open context the window is then recomputed, and if the right edge moved a
-window-update ACK (kind 3) is sent and ``dack`` becomes 01. The deadline entry
+A pointer ``p`` with ``p - consumed < 0`` (signed) is stale and leaves
+``consumed`` as it is. Otherwise ``consumed`` becomes ``p``. A closed context
+sends nothing. For an open context the window is then recomputed, stale
+pointer or not, and if the right edge moved a window-update ACK (kind 3) is
+sent and ``dack`` becomes 01. The deadline entry
 is not touched, so a delayed ACK that was armed leaves a stale entry, which
 the timer later clears.
 
@@ -318,6 +319,10 @@ cycles, and ``coh_rst_n`` for at least 8 ``coh_clk`` cycles and 8
 ``core_clk`` cycles. These cover the two-flop synchronizers, the pipelined
 reset distribution, and the handshake between the two sides of the FIFO.
 
-While its logic is in reset no port accepts a transfer: ``rx_ready`` is low
-from ``core_rst_n`` until the init pass has ended, ``ack_valid`` is low during
-the core reset, and no credit is returned during the coherence reset.
+While its logic is in reset no port accepts a transfer. The synchronized
+reset takes effect at most 4 cycles of the clock concerned after the pin
+falls. From then ``rx_ready`` is low until the init pass has ended, and
+``ack_valid`` is low until the core reset has been released. No credit is
+returned while the coherence reset is in effect. A receive event accepted
+between the falling pin and the synchronized reset is lost with the rest of
+the core state.

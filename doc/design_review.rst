@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and
+the plan alone, by working concrete cases through it. Findings 1 to 9 come
+from that review, and each was fixed in the plan before the specification
+was written. Findings 10 and 11 were found afterwards, while the
+specification was derived, and have not been through a review.
+
+The last column names the testbench run (``+test=NAME``) or the flow check
+that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The sweep owned one even cycle in 16. A back-to-back stream to one
+       connection reads the deadline row at each issue, so it issued 7 times
+       in 16 cycles and was accepted at intervals of 2, 2, 2, 2, 2, 2 and 4
+       (0.4375 per cycle). A lone event that missed an even cycle and then
+       met the sweep's cycle issued in cycle 7 and left in cycle 13, over the
+       limit of 12.
+     - high
+     - The sweep takes free cycles and claims one only when its deficit
+       counter shows it 4 rows behind. An update whose deadline row is held
+       by an update in flight skips the read, and pointer and configuration
+       updates never read it.
+     - ``+test=same_connection`` (at least 1,000 events),
+       ``+test=latency`` (arrival stepped through both phases and all 16
+       cycles of the sweep period)
+   * - 2
+     - A zeroed context looked like an open connection. After reset only
+       connection 8 is opened, line 1 carries the pointers of connections 8
+       to 15, and banks 1 to 7 each sent a window update (ack 0, window 4096)
+       for a connection that does not exist. Lines kept in the FIFO through a
+       core reset did the same for every connection.
+     - high
+     - ``dack`` code 00 means closed. The init pass and ``CLOSE`` write it,
+       and a closed context takes pointer updates without sending anything.
+     - ``+test=reset_core`` (core reset with a full FIFO, then the first
+       line with one connection open)
+   * - 3
+     - A coherence reset alone lost pointer updates. A connection had
+       advertised a zero window and the application had read everything.
+       The line with the new pointer was in the FIFO when ``coh_rst_n``
+       pulsed, it was never sent again, and probes got window 0 for ever.
+     - high
+     - The agent sends every line of the region again after a coherence
+       reset. The Interface specification requires it, and the bench's agent
+       does it.
+     - ``+test=reset_coh`` (lines in the FIFO at the reset, each window
+       compared with the reference model after the replay)
+   * - 4
+     - Configuration overtook data. A data event waited behind five others
+       in its bank queue when an ``OPEN`` for the same connection arrived.
+       Going first, the ``OPEN`` issued seven cycles earlier and the data
+       event was applied to the new context.
+     - medium
+     - ``OPEN`` and ``CLOSE`` travel in the receive queue in stream order.
+     - ``+test=config`` (configuration of a connection with events queued,
+       checked against the model)
+   * - 5
+     - Forwarding on the row number aliased two contexts. Indexes 5 and 261
+       of one bank share row 5 in different SRAMs. An update of 261 two
+       cycles after one of 5 took the context of 5 by forwarding, wrote it
+       over 261 and sent 5's ACK number.
+     - medium
+     - Context forwarding matches the full index, and deadline forwarding
+       the deadline row with the whole row carried.
+     - ``+test=same_connection`` (back-to-back events to indexes *i* and
+       *i* + 256 of one bank)
+   * - 6
+     - A segment past the right edge was accepted. With the buffer full and
+       ``rcv_wnd`` 0, a 1-byte zero-window probe at ``rcv_nxt`` armed a
+       delayed ACK, moved ``rcv_nxt`` past the edge and wrapped ``rcv_wnd``
+       to 4,194,303.
+     - medium
+     - The acceptability test comes first (RFC 9293, section 3.10.7.4). Data
+       past the edge is trimmed and gets an immediate ACK, and ``rcv_nxt``
+       stops at the edge.
+     - ``+test=window`` (zero-window probes and segments straddling the
+       right edge)
+   * - 7
+     - The 256x34 did not fit the tile as drawn. Turned 90 degrees it is
+       42.0 um wide in a 30.56 um logic column and overlapped both 256x128s.
+       The bank's 1,500 um² of cells in the 2,192 um² left was 68% dense
+       before the 8 to 24% growth of routing.
+     - high
+     - The 256x34 stands upright at the spine end of the column with its
+       pins toward the pipeline. The tile is about 70 um wide with a 36.5 um
+       column, and each bank's queues sit in the spine.
+     - floorplan check in CI (scripts/check_floorplan.py), placed density
+       per tile in the placement run record
+   * - 8
+     - The grid was sized by power density, not by current per bump, and
+       SRAM power was counted twice. At 0.30 A over 12 VDD bumps each bump
+       carries 25 mA, about 4.4 times the current at which the stock grid
+       taken as reference dropped 1.3 to 2.7%, which scales to 6 to 12%.
+       Sign-off also adds the stated 6 and 2 mW to the placeholder Liberty's
+       own 4.1 and 3.7 mW, which raises the load to about 0.44 A.
+     - high
+     - The grid is sized for 37 mA per VDD bump, with 20 um M9 pin shapes at
+       the bumps and close to solid M8 and M9 under the bump rows and
+       columns. A generated SRAM power view without internal power lets the
+       stated figures stand alone. Static IR is estimated on the first
+       placed floorplan.
+     - static IR estimate on the placed floorplan (runs/ir_estimate.rst),
+       sign-off ir and power checks
+   * - 9
+     - An SRAM clock advance set at SS was too small at FF. 40 ps at SS is
+       about 21 ps at FF, where a buffer's delay is 0.52 of its SS value.
+       Hold into the 2,560 SRAM inputs then missed by about 5 ps, and each
+       needed a delay cell.
+     - medium
+     - The advance is set at FF, at least 30 ps (about 60 ps at SS), and the
+       SS setup into the SRAMs is checked with it. It is reported at both
+       corners beside the skew.
+     - hold at FF and setup at SS on SRAM pins in the first routed timing
+   * - 10
+     - The north edge carries 525 pins (the snoop port, ``coh_clk`` and
+       ``coh_rst_n``). At two tracks a pin on M5 and M7 they need about
+       29 um, and the north channel they were centred on is 12 um wide.
+     - medium
+     - The north pins span about 30 um centred on the channel, over the
+       inner 256x128s of banks 1 and 2, whose obstructions stop at M4. Only
+       the 266 bits that are read continue into the channel.
+     - floorplan check in CI (scripts/check_floorplan.py)
+   * - 11
+     - Each tile's clock is gated at its root, and every register has a
+       synchronous reset. From a random start state with a bank's gate
+       enable low, ``core_rst_n`` passes without a clock edge in that bank.
+       Its registers keep their random state, and its init pass may never
+       run, so ``rx_ready`` may never rise.
+     - high
+     - The synchronized reset is part of the enable of every clock gate in
+       its domain.
+     - ``+test=reset_core`` (from a random start state), bench runs on the
+       netlists from random starts

@@ -1,0 +1,10 @@
+Oldmeldrum-ACK
+==============
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   integration
+   design_review

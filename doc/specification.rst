@@ -1,0 +1,712 @@
+Oldmeldrum-ACK specification
+============================
+
+Oldmeldrum-ACK keeps the receive side of 4,096 TCP connections for one
+800 GbE port of the SmartNIC. It takes receive events from the TCP receive
+parser, consumption pointers that the coherence agent snoops from host
+memory, and expiries of its own delayed-ACK timer. For each of them it reads
+the connection's context from SRAM, recomputes the receive window, decides
+whether an ACK is owed, writes the context back and sends any ACK to the
+transmit header builder. The chip carries two instances, one per port.
+
+We build the block flat in ASAP7 as the level ``oldmeldrum_ack``, with
+``core_clk`` at 1.25 GHz and 24 SRAM macros. The ports, registers and update
+rules are given in the Interface specification and are not repeated here.
+
+Units
+-----
+
+The parser is adjacent on the west edge, the header builder lies across the
+port slice to the east, and the coherence agent is to the north. Receive
+events therefore cross the block once from west to east, whichever bank they
+take, and snooped pointers come down from the north into the middle of that
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 40
+
+   * - unit
+     - module
+     - placed in
+     - function
+   * - receive ingress
+     - ``rx_ingress``
+     - west strip
+     - input register and skid, decode, configuration registers and
+       register responses, dispatch to the banks against per-bank credits
+   * - snoop ingress
+     - ``snoop_ingress``
+     - input registers in the north channel, FIFO and fan-out at the spine
+       centre
+     - credit link, 8-entry asynchronous FIFO of 265 bits (line index and
+       eight pointers), fan-out of one pointer to each bank
+   * - bank pipeline
+     - ``bank`` (``BANKS`` of them)
+     - pipeline in the tile's logic column, queues in the spine beside the
+       tile
+     - event queues, context and deadline read-modify-write, window and ACK
+       choice, ACK queue
+   * - timer sweep
+     - ``timer_sweep``, ``sweep_engine``
+     - timebase at the spine centre, one engine in each bank
+     - tick counter, deadline scan, timer events
+   * - ACK arbiter
+     - ``ack_arbiter``
+     - first merges in the spine, second merge in the east strip
+     - two-level round-robin merge of the banks and the register responses,
+       output register
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``ctx_sram`` (``fakeram_256x128``), ``deadline_sram`` (``fakeram7_256x34``),
+``clock_gate`` (``ICGx1_ASAP7_75t_R``) and ``sync_cell`` (two flops without
+reset).
+
+With ``BANKS`` = 8 the bank is ``conn_id[2:0]`` and the index within the bank
+is ``conn_id[11:3]``. Index bit 8 selects one of the bank's two context SRAMs
+and bits 7:0 give the row. The deadline SRAM has the same row, and index bit 8
+selects its half (bits 16:0 or 33:17). The SRAMs have no write mask, so a
+deadline write is a read-modify-write of the whole 34-bit row.
+
+Banks 0 to 3 sit in the north tier from west to east and banks 4 to 7 in the
+south tier. The west quad (banks 0, 1, 4 and 5) and the east quad (banks 2,
+3, 6 and 7) each have a first ACK merge in the spine between their two
+columns.
+
+Bank pipeline
+-------------
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Each bank reads its SRAMs in even cycles and writes them in odd cycles, so
+it issues one update every two cycles. The phase comes from ``slot_even`` of
+the timebase, which reaches every bank through the same number of registers.
+An update issued in the even cycle *s* passes these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - cycle
+     - stage
+     - work
+   * - *s*
+     - issue
+     - pick the update, drive the context SRAM, and the deadline SRAM for a
+       data or timer event whose row no update in flight holds
+   * - *s* + 1
+     - R
+     - register the SRAM read data, forward from the write-back register
+       (update issued at *s* - 4)
+   * - *s* + 2
+     - C1
+     - forward from the write-back register (update issued at *s* - 2), fold
+       in the new sequence, pointer or timestamp, compute occupancy
+   * - *s* + 3
+     - C2
+     - window, ACK choice, load the write-back register, write the ACK queue
+   * - *s* + 5
+     - write
+     - write the context and deadline rows from the write-back register (odd
+       cycle)
+
+Same-connection loop and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop from C1 through C2 and the write-back register back into C1 is two
+cycles long, which matches the issue interval. A second update of a
+connection can therefore issue two cycles after the first and still see its
+result. This loop is the longest logic in the block. C1 holds only the
+forwarding mux and the fold, C2 the window arithmetic and ACK choice, and
+neither stage has more than two 32-bit adders in series.
+
+An update that reads a row before an earlier update has written it takes the
+earlier result from the write-back register. The update issued two cycles
+earlier is caught in C1, and the one issued four cycles earlier in R,
+because its write lands one cycle after the later read. The depth is two
+updates, and an update issued six or more cycles earlier has already written
+its row.
+
+- Context forwarding compares the full index within the bank (9 bits, 10 at
+  4 banks), not the row number. Indexes *i* and *i* + 256 share a row number
+  in different context SRAMs, and a row match would hand the context of *i*
+  to an update of *i* + 256.
+- Context matches are qualified by the earlier update's context write, since
+  a dropped event writes nothing.
+- Deadline forwarding compares the deadline row (with the SRAM select at 4
+  banks). Indexes *i* and *i* + 256 share one deadline row, so the whole
+  34-bit row is carried and an update of one half keeps the half that the
+  earlier update wrote.
+- An update holds its deadline row from the read or forward at issue until
+  its write, and passes the row on whether or not it changes it. A data or
+  timer event whose row is held by an update in flight takes it from that
+  update and does not read the deadline SRAM.
+
+Queues and issue
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - queue
+     - entries
+     - reason
+   * - receive
+     - 8
+     - With uniform random connections our queue model estimates that 8
+       entries carry the sustained load in full, while 2 entries lose 4.5%
+       of it. ``rx_ingress`` starts each bank's credit counter at 8.
+   * - snoop
+     - 2
+     - Every line gives each bank one pointer, so the load is even. Two
+       credits carry one line every four cycles while the credit loop
+       (fan-out, queue, pop, credit return) stays under eight cycles. A line
+       waits for a credit from all banks, so the busiest bank paces it.
+   * - timer
+     - 2
+     - A deadline row holds two entries, and the sweep reads the next row
+       only when the timer queue is empty.
+   * - ACK
+     - 4
+     - Two entries are held back by the room rule below, and two cover the
+       ready round trip to the first merge, so a bank that sends an ACK with
+       each update keeps issuing while it is granted every other cycle.
+
+OPEN and CLOSE events travel in the receive queue in stream order, so they
+never overtake earlier events of their connection. Register reads and
+writes stay in ``rx_ingress``.
+
+Timer events issue first, then receive and snoop events in turn. Serving the
+timer first keeps the sweep on its schedule, since the sweep waits for an
+empty timer queue. Alternating receive and snoop events keeps one bank from
+starving its snoop queue, which would hold back the next line for every bank.
+
+An update issues only when the ACK queue has room for an ACK from it and
+from each update between issue and C2, whether or not they send one. The ACK
+choice is made in C2 and the pipeline never stalls, so write-back and
+forwarding keep fixed distances.
+
+Timer sweep
+-----------
+
+The timebase in ``timer_sweep`` counts ticks of 256 times ``TICK_LEN``
+cycles (4,096 cycles at reset) into ``now_tick``. Each bank must visit its 256
+deadline rows once per tick, so the timebase sends a row strobe every
+``TICK_LEN`` cycles, which is one row every 16 cycles at reset. Its outputs
+are registered once more in the top so that every bank sees them in the same
+cycle.
+
+The sweep engine in each bank keeps a deficit counter. A row strobe adds
+one and each row read takes one away. The engine reads a row when the
+deficit is above zero, the timer queue is empty and the cycle is free. A free
+cycle is an odd cycle without a deadline write, or an even cycle whose issue
+does not read the deadline SRAM. Pointer and configuration updates never read
+it. For each half of the row that is valid and expired, the engine pushes a
+timer event, which rereads the entry and context when it issues.
+
+When the deficit reaches 4 and the timer queue is empty, the engine claims
+the next even cycle, in which no update that would read the deadline SRAM may
+issue. The sweep then falls at most about 64 cycles behind, which is small
+against a tick of at least 4,096 cycles.
+
+Claims are rare, and the two cases that the latency and interval targets
+depend on never meet one.
+
+- A same-connection stream takes its deadline row from forwarding after its
+  first update, so its even cycles are free.
+- An idle bank leaves every cycle free, so the deficit never passes one and
+  an event arriving there is not held back.
+
+Latency and throughput
+----------------------
+
+We count from the cycle in which ``rx_valid`` and ``rx_ready`` are both high
+(cycle 0) to the first cycle of ``ack_valid`` with the ACK. An event is
+uncontended when nothing else is queued or in flight in its bank and the ACK
+path is empty. Timer events count as contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - cycle
+     - register
+     - place
+   * - 1
+     - ingress register (decode, bank select)
+     - west strip
+   * - 2
+     - dispatch
+     - spine, west
+   * - 3
+     - dispatch, bank queue written at the end of the cycle
+     - spine, middle
+   * - 4 (5)
+     - queue head and issue, one cycle later when the arrival misses an even
+       cycle
+     - spine, tile
+   * - 5 to 7 (6 to 8)
+     - R, C1, C2 and ACK queue write
+     - tile
+   * - 8 (9)
+     - ACK queue head
+     - spine
+   * - 9 (10)
+     - first merge, per quad
+     - spine
+   * - 10 (11)
+     - second merge and output register, ``ack_valid`` high
+     - east strip
+
+``ack_valid`` rises in cycle 10, or 11 after a wait for an even cycle. The
+limit is 12, which leaves one cycle of margin.
+
+Each bank retires one update every two cycles, so 8 banks give at most four
+updates per cycle. The sustained load is one receive event per cycle and one
+line every four cycles. A line carries eight pointers, so that is three
+updates per cycle, or 0.375 per bank per cycle, three quarters of the peak.
+The ACK port carries one descriptor per cycle. A load in which each update
+sends an ACK is held to that rate by the ACK queue's room rule.
+
+Sizing
+------
+
+``BANKS`` is a power of two, so the low connection-ID bits select the bank.
+We planned 8 and accept 4. Our estimate at 8 banks is 85,000 to 95,000
+cells, with about 2,200 flops per bank (mostly queues and pipeline registers)
+and 8,000 gates. Trial synthesis counts the cells, and ``BANKS`` is set to
+the value whose count is nearer 80,000.
+
+Chosen value: 8 (see the trial synthesis record in runs/).
+
+At 4 banks these change.
+
+- The bank is ``conn_id[1:0]`` and the index is 10 bits. Each bank holds
+  1,024 contexts in four 256x128s and 1,024 deadlines in two 256x34s. The
+  block keeps its 24 macros and 4,096 connections.
+- Peak throughput and the sustained load both halve, to two updates per
+  cycle and one event every two cycles with one line every eight cycles. The
+  load per bank stays at 0.375 updates per cycle. The sustained figures in
+  the sign-off goals are those of 8 banks.
+- The fan-out takes two beats per line. The row strobe comes every
+  ``TICK_LEN`` / 2 cycles, since each bank has 512 deadline rows.
+- Each bank takes the north and south tiles of one column, with its queues
+  in the spine between them. Read data from the far tier then crosses the
+  spine (about 130 um) into R, which we have not timed.
+- ``ID[7:0]`` reads 4.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 0.8 ns (1.25 GHz)
+     - everything but the snoop write side
+   * - ``coh_clk``
+     - 1.0 ns (1.0 GHz)
+     - snoop input registers, FIFO write side, credit return
+   * - shift
+     - 10 ns (100 MHz)
+     - both clocks in scan shift
+
+The functional clocks are timed at SS (0.63 V, 100 C) and FF, and are
+asynchronous to each other. Every crossing passes a ``sync_cell`` or the FIFO
+storage, and no clock groups are used.
+
+- The storage is written on ``coh_clk`` and read on ``core_clk`` only after
+  its Gray-coded write pointer has crossed. Its paths carry a maximum delay of
+  0.8 ns that ignores clock latency, with no hold check, so that the data
+  arrives before the pointer, which needs two more ``core_clk`` edges.
+- The Gray pointers into their synchronizers carry the same bound, so that
+  their bits change within one period of each other.
+
+Every register is a plain D flip-flop with a synchronous reset, so each one
+becomes a scan flop. Each reset pin passes a two-flop synchronizer in its own
+domain and one distribution register per unit. ``coh_rst_n`` is also
+synchronized into ``core_clk``, where it clears the read side of the FIFO. The
+synchronized reset opens every clock gate of its domain, because the registers
+behind a closed gate would otherwise keep whatever state they started in.
+``test_mode`` holds both synchronized resets inactive.
+
+The outcome of each reset alone and of both is given in the Interface
+specification, section Resets. Inside the block it comes to this.
+
+- ``core_rst_n`` clears the banks, queues, pipelines, ``rx_ingress``, the
+  arbiter, the timebase and the core side of the fan-out. After release each
+  bank writes the closed context and an empty deadline row into every row of
+  all its SRAMs in parallel (256 cycles) and then raises ``init_done``.
+  ``rx_ready`` and FIFO pops wait for every bank's ``init_done``.
+- ``coh_rst_n`` clears the input registers, the FIFO write side and the
+  credit state on ``coh_clk``, and the FIFO read side on ``core_clk``. After
+  release the credits are returned only once the read side has left reset,
+  which the write side learns through a ``sync_cell``.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin reaches the registers of a domain through the capture of its
+asynchronous edge (up to one cycle), the two synchronizer flops and one
+distribution stage, so 3 or 4 cycles after the pin falls. The release
+follows the same path. The coherence reset needs the longest pulse, because
+the Gray pointer synchronizers of the FIFO have no reset. They settle at zero
+only if both sides of the FIFO are in reset together while each pointer copy
+crosses. We bound the length in cycles of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - step
+     - cycles
+   * - one FIFO side may enter reset a whole path later than the other
+       (capture 1, synchronizer 2, distribution 1)
+     - 4
+   * - both sides in reset while each pointer copy flushes to zero (capture
+       1, synchronizer 2)
+     - 3
+   * - the release may lose one cycle to capture
+     - 1
+   * - ``coh_rst_n`` low, in cycles of each clock
+     - 8
+
+The core domain alone clears at the first edge with the reset asserted, so
+two cycles would do for ``core_rst_n``. The Interface specification gives it
+the same 8 cycles so that one figure covers both pins.
+
+Scan
+----
+
+We use 16 chains. Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on
+``coh_clk``, with about 1,300 flops each (estimate). The flow swaps the flops
+for ``SDFHx*`` after the floorplan and stitches each chain by location after
+global placement, so the chains follow the placement rather than the
+hierarchy.
+
+- A synchronizer's first stage is followed on its chain by its second
+  stage, and no chain ends on a first stage. The first stage should load
+  nothing but the second stage, to keep its resolution time, while the last
+  flop of a chain also drives the route to ``scan_out``.
+- Each clock gate takes ``scan_en`` as its test enable, so every gate is
+  open during shift.
+- Case analysis holds ``scan_en`` and ``test_mode`` at 0 in the functional
+  mode and at 1 in shift.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south centre and climbs the south channel to the
+spine centre. From there a balanced trunk runs west and east along the spine
+to one root clock gate per tile and to the two strips. Each gate sits at the
+spine end of its logic column and clocks both the column and the bank's
+queues in the spine. Below the gate the tree is local to the tile, and an idle
+bank runs its clock only for its sweep reads.
+
+The 256x128 and 256x34 clock pins hang on the register tree early, so that
+the SRAMs' 50 ps hold is met without delay cells. The advance comes from
+buffer delay, which at FF is about half of its SS value, so we set it at FF
+(at least 30 ps, about 60 ps at SS) and check the SS setup of the paths into
+the SRAMs with it. Reads gain the same advance.
+
+Skew is at most 60 ps over register clock pins. The SRAM clock pins are left
+out of it, and their advance is reported beside it at both corners.
+
+``coh_clk`` enters at the north centre and stays in the north channel and the
+spine centre, where its input registers and the FIFO write side sit.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 57% utilization, counting cells and
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - 16 x 256x128 at 16.72 x 84.0 um
+     - 22,472 um²
+   * - 8 x 256x34 at 8.93 x 42.0 um
+     - 3,000 um²
+   * - cells after scan (estimate)
+     - 13,600 um²
+   * - total
+     - 39,070 um²
+   * - core at 57%
+     - 68,540 um²
+
+A 3:2 core of that area is 320.6 x 213.8 um, which we round to
+320 x 214 um (68,480 um²). The outline becomes a goal at RTL freeze, from
+the measured cell area.
+
+- Two tiers of four tiles lie against the north and south edges. Each is
+  84 um tall, the height of an upright 256x128, which leaves a spine of
+  214 - 2 x 84 = 46 um between them.
+- A tile is two 256x128s facing each other across the bank's logic column.
+  The west one is mirrored so that both have their pins toward the column.
+  Across the width, 320 um = 14 (west strip) + 2 x 70 (tiles) + 12 (channel)
+  + 2 x 70 (tiles) + 14 (east strip), and each 70 um tile leaves
+  70 - 2 x 16.72 = 36.56 um for the logic column.
+- The 256x34 stands upright (R0 or MY) at the spine end of the column. Its
+  8.93 um leave 27.6 um of logic beside it, on both sides, and its pins face
+  the pipeline. Its M4 supply pins run east to west, so M5 straps cross them.
+- Each bank's receive and ACK queues (about 1,300 flops) sit in the spine
+  beside the tile, so that the column holds only the pipeline and the SRAM
+  interface.
+- A channel 12 um wide in the centre of each tier carries the snoop wires and
+  the ``coh_clk`` input registers in the north, and ``core_clk``, the resets
+  and the scan ports in the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 32 18
+
+   * - region
+     - size (um)
+     - area (um²)
+     - contents
+     - cell density (estimate)
+   * - tile (8)
+     - 70 x 84
+     - 5,880
+     - two 256x128s, one 256x34, bank pipeline
+     - column about 40% of 2,700 um²
+   * - spine
+     - 292 x 46
+     - 13,432
+     - dispatch, bank queues, snoop FIFO and fan-out, timebase, first merges
+     - about 40%
+   * - west strip
+     - 14 x 214
+     - 2,996
+     - ``rx_ingress``
+     - low
+   * - east strip
+     - 14 x 214
+     - 2,996
+     - second merge, output register
+     - low
+   * - channel (2)
+     - 12 x 84
+     - 1,008
+     - clock and port wiring, input registers
+     - low
+
+The pins sit on the spine at west and east, and on the channels at north and
+south. The north edge has 525 pins (the snoop port, ``coh_clk`` and
+``coh_rst_n``). At two tracks a pin on M5 (48 nm) and M7 (64 nm) together
+that takes about 29 um, more than the channel, so the north pins span about
+30 um centred on it, over the inner 256x128s of banks 1 and 2, whose
+obstructions stop at M4. Only the 266 bits that are read (valid, line index
+and the eight pointers) continue into the channel. The 256 unread bits end at
+their pins, and the structure check lists them with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - ``rx_valid``, ``rx_data``, ``rx_ready`` (130)
+     - centred on the spine, M4 and M6
+   * - east
+     - ``ack_valid``, ``ack_data``, ``ack_ready`` (130)
+     - centred on the spine, M4 and M6
+   * - north
+     - ``snp_*``, ``coh_clk``, ``coh_rst_n`` (525)
+     - about 30 um centred on the north channel, M5 and M7
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out`` (36)
+     - centred on the south channel, M5 and M7
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. Supply enters through
+bumps on a 50 um checkerboard centred at (25 + 50i, 25 + 50j) um from the die
+origin, VDD where i + j is even. Over 320 x 214 um that is six columns and
+four rows, 12 VDD and 12 VSS bumps. The east 45 um and the north 39 um lie
+beyond the last bump column and row, so the east strip with the output
+register is a likely hot spot.
+
+- Each bump lands on a pad-sized M9 pin shape of the block, 20 um square.
+- M9 and M8 straps run under every bump column and row, close to solid.
+- M7, M6 and M5 form a mesh that is denser over the tile logic columns. The
+  bump columns do not follow the 70 um tile pitch, so this mesh carries the
+  current sideways to each column.
+- M5 straps over each SRAM meet its M4 supply pins.
+- M1 rails feed the cells.
+
+We size the grid by current per bump. The virus vectors keep every bank busy
+in every slot, and for them we estimate the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - power (estimate)
+   * - stated SRAM figures, 16 x 6 + 8 x 2 mW
+     - 112 mW
+   * - placeholder Liberty's own SRAM power, 16 x 4.1 + 8 x 3.7 mW
+     - 95 mW
+   * - standard cells
+     - 100 mW
+   * - total
+     - 307 mW, 0.44 A at 0.7 V
+   * - per VDD bump (12)
+     - 37 mA
+
+Sign-off adds the stated SRAM figures to each macro's own Liberty power. We
+therefore run power with a generated view of each SRAM that has its internal
+power removed and its timing unchanged, so that each macro counts at the
+stated figure plus leakage. That brings the load to about 0.30 A, or 25 mA
+per bump (estimate). Until the view works the larger figure stands, and the
+IR report states which was used.
+
+The limit is 3% static drop per rail at 1.2 times virus power. Static drop
+scales with current, so that is 2.5% at virus power (17.5 mV at 0.7 V), which
+sign-off computes from the ``+test=virus`` run at the typical corner. A static
+IR estimate runs on the first placed floorplan, and its result is kept in
+runs/.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. The inside
+share is the period less the outside share and the setup uncertainty (3% of
+the period). Minimum input and output delays are 0 ps, and hold uncertainty is
+8 ps. Every input is driven by ``BUFx4_ASAP7_75t_R``. Outputs see 4 fF, and
+the ACK outputs 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - ports
+     - clock
+     - outside
+     - inside
+     - first or last register
+   * - ``rx_valid``, ``rx_data`` in
+     - core_clk
+     - 320 ps
+     - 456 ps
+     - ingress register, west strip
+   * - ``rx_ready`` out
+     - core_clk
+     - 320 ps
+     - 456 ps
+     - straight from a flop
+   * - ``ack_valid``, ``ack_data`` out
+     - core_clk
+     - 400 ps
+     - 376 ps
+     - output register, east strip
+   * - ``ack_ready`` in
+     - core_clk
+     - 400 ps
+     - 376 ps
+     - a few gates into the two-entry output skid
+   * - ``snp_valid``, ``snp_addr``, ``snp_data`` in
+     - coh_clk
+     - 450 ps
+     - 520 ps
+     - input registers, north channel
+   * - ``snp_credit`` out
+     - coh_clk
+     - 450 ps
+     - 520 ps
+     - straight from a flop
+   * - ``core_rst_n``, ``coh_rst_n``
+     - none
+     - asynchronous
+     - 0.8 ns
+     - first synchronizer flop
+   * - scan and test ports in shift
+     - both
+     - 25%, 2.5 ns
+     - 7.2 ns
+     - chain ends
+
+The ready signals take the budget of their interface's data in the other
+direction. The parser is adjacent, so ``rx_ready`` has 320 ps outside. The
+header builder is across the port slice, so ``ack_ready`` arrives 400 ps into
+the cycle.
+
+Design targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - target
+     - limit
+     - measured by
+   * - setup slack at SS with 5% OCV, both modes
+     - at least 0
+     - sign-off slack check
+   * - hold slack at SS and FF, both modes
+     - at least 0
+     - sign-off slack check
+   * - SLVT share of cells
+     - at most 28%
+     - our own script on the final netlist
+   * - static IR drop per rail at virus power
+     - at most 2.5%
+     - sign-off ir check on the ``+test=virus`` power
+   * - idle standard-cell power against sustained full load, typical
+       corner
+     - at most 15%
+     - our own script on power from ``+test=idle`` and ``+test=sustained``
+   * - ``core_clk`` skew over register clock pins
+     - at most 60 ps
+     - our own script, SRAM advance reported beside it
+   * - event to ACK, uncontended
+     - at most 12 cycles
+     - ``+test=latency``, figure ``ack_latency_cycles``
+   * - same-connection interval
+     - at most 2 cycles
+     - ``+test=same_connection``, figure
+       ``same_connection_interval_cycles``
+   * - sustained receive events and snooped lines
+     - at least 0.99 and 0.2475 per cycle
+     - ``+test=sustained`` over at least 10,000 cycles
+   * - utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+     - as in this note
+     - floorplan check in CI
+
+Our own scripts also run a scan shift through every chain and a four-state
+simulation in which no control output is unknown after reset. Results are
+kept in runs/.
+
+Verification
+------------
+
+- A reference model of the Interface specification comes before the RTL and
+  predicts every ACK and register response.
+- The top-level testbench is self-checking and is written from the
+  specification by someone other than the RTL's author. Its runs cover
+  ordinary traffic, the window and ACK rules, configuration, each reset alone
+  and both together in mid-traffic and from a random start state, the
+  latency and same-connection figures, the sustained load and the virus and
+  idle activity for power.
+- Mutants of the RTL are run against the bench from its first passing
+  landing, and line and branch coverage is measured from RTL freeze.
+- The bench runs on the synthesized and the final netlist.
+- The equivalence checker proves the last netlist of the flow equal to the
+  RTL.
