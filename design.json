@@ -1,0 +1,96 @@
+{
+ "top": "oldmeldrum_ack",
+ "files": [
+  "rtl/oma_pkg.sv",
+  "rtl/sync_cell.sv",
+  "rtl/clock_gate.sv",
+  "rtl/ctx_sram.sv",
+  "rtl/deadline_sram.sv",
+  "rtl/bank_fifo.sv",
+  "rtl/sweep_engine.sv",
+  "rtl/bank.sv",
+  "rtl/timer_sweep.sv",
+  "rtl/rx_ingress.sv",
+  "rtl/async_fifo.sv",
+  "rtl/snoop_ingress.sv",
+  "rtl/ack_arbiter.sv",
+  "rtl/oldmeldrum_ack.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.8,
+   "target_ns": 0.8
+  },
+  {
+   "port": "coh_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "coh_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "oma_tb",
+  "files": [
+   "tb/oma_model_pkg.sv",
+   "tb/oma_agent_pkg.sv",
+   "tb/oma_port_checks.sv",
+   "tb/oma_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=latency",
+   "+test=same_connection",
+   "+test=sustained",
+   "+test=virus",
+   "+test=idle",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=config",
+   "+test=window",
+   "+test=reset_core",
+   "+test=reset_coh",
+   "+test=reset_both"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/oma_model_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x34"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "RFC 9293",
+   "RFC 7323",
+   "RFC 1122"
+  ]
+ }
+}

@@ -1,0 +1,89 @@
+// Delayed-ACK deadline sweep of one bank.
+module sweep_engine #(
+  parameter int IW = 9
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          active,
+  input  logic          row_strobe,
+  input  logic [15:0]   now_tick,
+  input  logic          slot_free,
+  input  logic [33:0]   rdata,
+  input  logic          timer_pop,
+  output logic          read,
+  output logic [IW-2:0] row,
+  output logic          claim,
+  output logic          busy,
+  output logic          timer_valid,
+  output logic [IW-1:0] timer_index
+);
+
+  localparam int DW = IW - 1;
+
+  logic [3:0]    deficit;
+  logic          pending;
+  logic          queue_empty;
+  logic          due;
+  logic          expired_low;
+  logic          expired_high;
+  logic [IW-1:0] index_low;
+  logic [IW-1:0] index_high;
+  logic          second_valid;
+  logic [IW-1:0] second_index;
+
+  // READ REQUEST
+  assign queue_empty = !timer_valid;
+  assign due = active && deficit != 4'd0 && queue_empty && !pending;
+  assign read = due && slot_free;
+  assign claim = due && deficit >= 4'd4;
+  assign busy = deficit != 4'd0 || pending || timer_valid;
+
+  // Strobes beyond the counter's range are dropped; the sweep then runs late by that many rows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deficit <= 4'd0;
+      pending <= 1'b0;
+      row <= '0;
+    end
+    else begin
+      pending <= read;
+      if (active)
+        deficit <= deficit + 4'(row_strobe && deficit != 4'hf) - 4'(read);
+      if (pending)
+        row <= row + DW'(1);
+    end
+  end
+
+  // EXPIRY CHECK
+  assign expired_low = rdata[16] && $signed(now_tick - rdata[15:0]) >= 0;
+  assign expired_high = rdata[33] && $signed(now_tick - rdata[32:17]) >= 0;
+  assign index_low = ((IW'(row) >> 8) << 9) | IW'(row[7:0]);
+  assign index_high = index_low | IW'(9'h100);
+
+  // TIMER QUEUE
+  // The sweep reads only into an empty queue, so a push never meets a pop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end
+    else if (pending) begin
+      timer_valid <= expired_low || expired_high;
+      second_valid <= expired_low && expired_high;
+    end
+    else if (timer_pop) begin
+      timer_valid <= second_valid;
+      second_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending) begin
+      timer_index <= expired_low ? index_low : index_high;
+      second_index <= index_high;
+    end
+    else if (timer_pop)
+      timer_index <= second_index;
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Behavioural model of the SRAM macro for simulation.
+module fakeram7_256x34 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [33:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [33:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [33:0] mem [0:255];
+
+  // Read data is the row before the write, and unknown after a cycle without ce_in.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else
+      rd_out <= {34{1'bx}};
+  end
+
+endmodule
