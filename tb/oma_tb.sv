@@ -1,0 +1,1230 @@
+`timescale 1ns/1ps
+
+module oma_tb;
+
+  import oma_pkg::*;
+  import oma_model_pkg::*;
+  import oma_agent_pkg::*;
+
+  // CLOCKS
+  real  period_ns;
+  logic core_clk = 1'b0;
+  logic coh_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic coh_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The coherence clock starts off the core clock's edges so that no edges coincide.
+  initial begin
+    #0.53;
+    forever #0.5 coh_clk = ~coh_clk;
+  end
+
+  // DESIGN
+  logic         rx_valid = 1'b0;
+  logic [127:0] rx_data = '0;
+  logic         rx_ready;
+  logic         ack_valid;
+  logic [127:0] ack_data;
+  logic         ack_ready = 1'b0;
+  logic         snp_valid = 1'b0;
+  logic [8:0]   snp_addr = '0;
+  logic [511:0] snp_data = '0;
+  logic         snp_credit;
+  logic [15:0]  scan_out;
+
+  oldmeldrum_ack dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .coh_clk    (coh_clk),
+    .coh_rst_n  (coh_rst_n),
+    .rx_valid   (rx_valid),
+    .rx_data    (rx_data),
+    .rx_ready   (rx_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready),
+    .snp_valid  (snp_valid),
+    .snp_addr   (snp_addr),
+    .snp_data   (snp_data),
+    .snp_credit (snp_credit),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out)
+  );
+
+  int port_failures;
+
+  oma_port_checks checks (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .coh_clk    (coh_clk),
+    .coh_rst_n  (coh_rst_n),
+    .rx_valid   (rx_valid),
+    .rx_ready   (rx_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready),
+    .snp_credit (snp_credit),
+    .failures   (port_failures)
+  );
+
+  // BENCH STATE
+  oma_model       model = new();
+  oma_snoop_agent agent = new();
+
+  localparam int RESET_SETTLE = 4;       // cycles from a reset pin to its synchronized effect
+  localparam int MODE_SEQ_FROM_NXT = 1;  // seq field holds an offset from rcv_nxt
+  localparam int MODE_SEQ_FROM_EDGE = 2; // seq field holds an offset from the right edge
+  localparam int MODE_TS_FROM_RECENT = 4;
+
+  typedef struct packed {
+    logic [127:0] descriptor;
+    logic [3:0]   mode;
+  } rx_item_t;
+
+  string           test_name;
+  int              seed;
+  logic [63:0]     rng;
+  int              banks = 8;
+  longint unsigned cycle = 0;
+  bit              judging = 1'b0;
+  bit              coh_judging = 1'b0;
+  bit              replay_on_coh_reset = 1'b0;
+  int              core_low = 0;
+  int              coh_low = 0;
+  int              core_resets = 0;
+  int              coh_resets = 0;
+  int              bench_failures = 0;
+
+  rx_item_t        rx_queue[$];
+  int              ack_policy = 1;        // 0 low, 1 high, 2 random
+  int              ack_high_percent = 75;
+  int              ack_burst = 0;
+
+  // traffic generators
+  int              generator = 0;         // 0 off, 1 random, 2 sustained, 3 virus
+  int              rx_percent = 100;
+  int              line_every = 0;        // core cycles between generated lines, 0 for none
+  bit              virus_lines = 1'b0;
+  int              open_list[$];
+  int              traffic_list[$];
+  int              sleepers[$];
+
+  // measurements
+  longint unsigned rx_accepted = 0;
+  longint unsigned last_accept = 0;
+  longint unsigned ack_count = 0;
+  longint unsigned ack_first = 0;
+  longint unsigned last_ack_first = 0;
+  logic [127:0]    last_ack = '0;
+  bit              ack_visible = 1'b0;
+  bit              measure_interval = 1'b0;
+  longint unsigned interval_max = 0;
+  longint unsigned interval_events = 0;
+  bit              count_window = 1'b0;
+  longint unsigned window_rx = 0;
+  longint unsigned window_acks = 0;
+  longint unsigned window_cycles = 0;
+
+  // RANDOM NUMBERS
+  function automatic int unsigned rnd();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[31:0];
+  endfunction
+
+  function automatic int unsigned below(int unsigned limit);
+    if (limit == 0) return 0;
+    return rnd() % limit;
+  endfunction
+
+  function automatic void fail(string message);
+    bench_failures++;
+    $display("BENCH FAIL %s", message);
+  endfunction
+
+  // DESCRIPTORS
+  function automatic logic [127:0] data_descriptor(int conn, logic [31:0] seq, int len, logic [31:0] tsval);
+    logic [127:0] d;
+    d = '0;
+    d[127:124] = OP_DATA;
+    d[123:112] = conn[11:0];
+    d[111:80] = seq;
+    d[79:64] = len[15:0];
+    d[63:32] = tsval;
+    return d;
+  endfunction
+
+  function automatic logic [127:0] open_descriptor(int conn, logic [31:0] seq, logic [31:0] tsval,
+                                                   int buf_log2, int wscale);
+    logic [127:0] d;
+    d = '0;
+    d[127:124] = OP_OPEN;
+    d[123:112] = conn[11:0];
+    d[111:80] = seq;
+    d[63:32] = tsval;
+    d[31:28] = buf_log2[3:0];
+    d[27:24] = wscale[3:0];
+    d[23:0] = 24'hA5C3F0;
+    return d;
+  endfunction
+
+  function automatic logic [127:0] close_descriptor(int conn);
+    logic [127:0] d;
+    d = '0;
+    d[127:124] = OP_CLOSE;
+    d[123:112] = conn[11:0];
+    return d;
+  endfunction
+
+  function automatic logic [127:0] register_descriptor(logic [3:0] op, int addr, logic [31:0] value);
+    logic [127:0] d;
+    d = '0;
+    d[127:124] = op;
+    d[119:112] = addr[7:0];
+    d[63:32] = value;
+    return d;
+  endfunction
+
+  // QUEUED EVENTS
+  task automatic send(logic [127:0] d);
+    rx_item_t item;
+    item.descriptor = d;
+    item.mode = 0;
+    rx_queue.push_back(item);
+  endtask
+
+  // Segment placed from the connection's state when it is driven
+  task automatic send_relative(int conn, int offset, int len, int ts_offset, bit from_edge = 1'b0);
+    rx_item_t item;
+    item.descriptor = data_descriptor(conn, offset, len, ts_offset);
+    item.mode = (from_edge ? MODE_SEQ_FROM_EDGE : MODE_SEQ_FROM_NXT) | MODE_TS_FROM_RECENT;
+    rx_queue.push_back(item);
+  endtask
+
+  task automatic open_connection(int conn, logic [31:0] seq, int buf_log2, int wscale);
+    send(open_descriptor(conn, seq, 32'h1000 + conn, buf_log2, wscale));
+    open_list.push_back(conn);
+  endtask
+
+  task automatic probe(int conn);
+    send_relative(conn, -1, 1, 0);
+  endtask
+
+  task automatic register_write(int addr, logic [31:0] value);
+    send(register_descriptor(OP_REG_WRITE, addr, value));
+  endtask
+
+  task automatic register_read(int addr);
+    send(register_descriptor(OP_REG_READ, addr, 32'h0));
+  endtask
+
+  function automatic logic [127:0] resolved(rx_item_t item);
+    logic [127:0] d;
+    context_t     c;
+    d = item.descriptor;
+    c = model.eager[d[123:112]];
+    if (item.mode & MODE_SEQ_FROM_NXT) d[111:80] = c.rcv_nxt + d[111:80];
+    if (item.mode & MODE_SEQ_FROM_EDGE) d[111:80] = c.rcv_nxt + c.rcv_wnd + d[111:80];
+    if (item.mode & MODE_TS_FROM_RECENT) d[63:32] = c.ts_recent + d[63:32];
+    return d;
+  endfunction
+
+  // Random segment from the eager state of an open connection
+  function automatic logic [127:0] random_segment(int conn, int style);
+    context_t    c;
+    logic [31:0] seq;
+    logic [31:0] tsval;
+    int          len;
+    int          room;
+    int          back;
+    c = model.eager[conn];
+    room = c.rcv_wnd;
+    tsval = c.ts_recent + 1 + below(200);
+    if (below(16) == 0) tsval = c.ts_recent - 1 - below(50);
+    seq = c.rcv_nxt;
+    case (style)
+      0: len = model.mss;
+      1: len = 1 + below(model.mss);
+      2: begin
+        back = 1 + below(3000);
+        seq = c.rcv_nxt - back;
+        len = 1 + below(back);
+      end
+      3: begin
+        seq = c.rcv_nxt + 1 + below(4000);
+        len = 1 + below(1460);
+      end
+      4: len = 0;
+      5: begin
+        back = 1 + below(400);
+        seq = c.rcv_nxt - back;
+        len = back + 1 + below(1200);
+      end
+      6: begin
+        seq = c.rcv_nxt + c.rcv_wnd - below(300);
+        len = 1 + below(1500);
+      end
+      default: begin
+        seq = rnd();
+        len = below(2000);
+      end
+    endcase
+    if (style <= 1 && len > room && room > 0 && below(4) != 0) len = room;
+    return data_descriptor(conn, seq, len, tsval);
+  endfunction
+
+  // Virus segment: starts before rcv_nxt and ends inside the window, so every event
+  // carries new data and sends an immediate ACK.
+  function automatic logic [127:0] virus_segment(int conn);
+    context_t c;
+    int       back;
+    int       len;
+    c = model.eager[conn];
+    back = 1 + below(200);
+    len = back + 1 + below(1200);
+    if (len - back > int'(c.rcv_wnd)) len = back + 1;
+    return data_descriptor(conn, c.rcv_nxt - back, len, c.ts_recent + 1 + below(1000));
+  endfunction
+
+  function automatic logic [127:0] generated_event();
+    int conn;
+    int pick;
+    logic [31:0] value;
+    case (generator)
+      2: begin
+        conn = below(CONNECTIONS);
+        return random_segment(conn, (below(10) < 6) ? 0 : 1);
+      end
+      3: begin
+        conn = traffic_list[below(traffic_list.size())];
+        return virus_segment(conn);
+      end
+      default: begin
+        pick = below(100);
+        conn = open_list[below(open_list.size())];
+        if (pick < 3) return close_descriptor(conn);
+        if (pick < 7) return open_descriptor(conn, rnd(), rnd(), below(12), below(16));
+        if (pick < 9) return register_descriptor(OP_REG_READ, below(6), 32'h0);
+        if (pick < 11) return register_descriptor(4'(4 + below(4)), below(256), rnd());
+        if (pick < 14) conn = below(CONNECTIONS);
+        return random_segment(conn, below(8));
+      end
+    endcase
+  endfunction
+
+  // Application read of one connection for the line generators
+  function automatic void application_read(int conn, int style);
+    context_t c;
+    int       unread;
+    c = model.eager[conn];
+    unread = int'(c.rcv_nxt - c.consumed);
+    if (unread < 0) unread = 0;
+    case (style)
+      0: agent.write_pointer(conn, c.rcv_nxt);
+      1: agent.write_pointer(conn, c.consumed + below(unread + 1));
+      2: agent.write_pointer(conn, c.consumed - 1 - below(1000));
+      default: agent.write_pointer(conn, c.rcv_nxt + below(3000));
+    endcase
+  endfunction
+
+  function automatic void generate_line();
+    int line;
+    int conn;
+    int pick;
+    case (generator)
+      2: begin
+        line = below(LINES);
+        while (agent.queued[line]) line = below(LINES);
+        for (int k = 0; k < 8; k++)
+          if (below(2) == 0) agent.write_pointer(8 * line + k, model.eager[8 * line + k].rcv_nxt);
+        agent.mark(line);
+      end
+      default: begin
+        conn = open_list[below(open_list.size())];
+        pick = below(10);
+        application_read(conn, (pick < 3) ? 0 : (pick < 8) ? 1 : (pick < 9) ? 2 : 3);
+      end
+    endcase
+  endfunction
+
+  // CORE SIDE: MONITOR AND DRIVERS
+  always @(posedge core_clk) begin
+    bit       slot_free;
+    rx_item_t item;
+
+    cycle++;
+    if (!core_rst_n) core_low++;
+    else core_low = 0;
+
+    if (judging && core_low <= RESET_SETTLE) begin
+      // receive transfers
+      if (rx_valid && rx_ready === 1'b1) begin
+        model.accept_receive(rx_data, cycle);
+        // the application's pointer starts at the first expected sequence
+        if (rx_data[127:124] == OP_OPEN) agent.region[rx_data[123:112]] = rx_data[111:80];
+        if (measure_interval) begin
+          if (interval_events != 0 && cycle - last_accept > interval_max) interval_max = cycle - last_accept;
+          interval_events++;
+        end
+        rx_accepted++;
+        last_accept = cycle;
+        if (count_window) window_rx++;
+      end
+
+      // ACK transfers
+      if (ack_valid === 1'b1 && !ack_visible) ack_first = cycle;
+      if (ack_valid === 1'b1 && ack_ready) begin
+        model.observe_ack(ack_data, cycle);
+        ack_count++;
+        last_ack_first = ack_first;
+        last_ack = ack_data;
+        ack_visible = 1'b0;
+        if (count_window) window_acks++;
+      end else begin
+        ack_visible = (ack_valid === 1'b1);
+      end
+    end
+    if (count_window) window_cycles++;
+
+    // events accepted before the synchronized reset are lost with the core state
+    if (core_low == RESET_SETTLE) begin
+      model.reset_core();
+      if (judging) core_resets++;
+      judging = 1'b1;
+      ack_visible = 1'b0;
+    end
+
+    if (cycle % 256 == 0 && judging) model.check_overdue(cycle);
+
+    // receive driver
+    slot_free = !rx_valid || (rx_ready === 1'b1 && judging && core_low <= RESET_SETTLE);
+    if (slot_free) begin
+      if (rx_queue.size() != 0) begin
+        item = rx_queue.pop_front();
+        rx_valid <= 1'b1;
+        rx_data <= resolved(item);
+      end else if (generator != 0 && judging && below(100) < rx_percent) begin
+        rx_valid <= 1'b1;
+        rx_data <= generated_event();
+      end else begin
+        rx_valid <= 1'b0;
+      end
+    end
+
+    // line generator
+    if (line_every != 0 && judging && cycle % line_every == 0) generate_line();
+
+    // ACK sink
+    case (ack_policy)
+      0: ack_ready <= 1'b0;
+      1: ack_ready <= 1'b1;
+      default: begin
+        if (ack_burst > 0) begin
+          ack_burst--;
+          ack_ready <= 1'b0;
+        end else if (below(200) == 0) begin
+          ack_burst = 10 + below(40);
+          ack_ready <= 1'b0;
+        end else begin
+          ack_ready <= (below(100) < ack_high_percent);
+        end
+      end
+    endcase
+  end
+
+  // COHERENCE SIDE: AGENT
+  always @(posedge coh_clk) begin
+    int line;
+    logic [511:0] data;
+
+    if (!coh_rst_n) begin
+      coh_low++;
+      agent.reset();
+      snp_valid <= 1'b0;
+      if (coh_low == 1) begin
+        model.reset_coh();
+        if (replay_on_coh_reset) agent.replay();
+        if (coh_judging) coh_resets++;
+      end
+      if (coh_low == RESET_SETTLE) coh_judging = 1'b1;
+    end else begin
+      coh_low = 0;
+      if (coh_judging && snp_credit === 1'b1)
+        if (!agent.take_credit()) fail($sformatf("%t: the agent holds more than eight credits", $realtime));
+
+      if (virus_lines && agent.pending.size() < 2) begin
+        line = 2 * below(LINES / 2) + 1;
+        for (int k = 0; k < 8; k++) begin
+          agent.region[8 * line + k] = rnd();
+          agent.unread[8 * line + k] = rnd();
+        end
+        agent.mark(line);
+      end
+
+      if (coh_judging && agent.ready()) begin
+        line = agent.send();
+        data = agent.line_data(line);
+        model.accept_line(line[8:0], data, cycle);
+        snp_valid <= 1'b1;
+        snp_addr <= line[8:0];
+        snp_data <= data;
+      end else begin
+        snp_valid <= 1'b0;
+        snp_data <= '0;
+      end
+    end
+  end
+
+  // WAITS
+  task automatic cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (rx_ready !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%t: rx_ready still low %0d cycles after reset", $realtime, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Quiet means nothing queued or held at the ports, all credits home and no ACK for 32 cycles
+  task automatic wait_drained(int limit = 4000);
+    int quiet;
+    int waited;
+    ack_policy = 1;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 32) begin
+      @(negedge core_clk);
+      waited++;
+      if (rx_queue.size() == 0 && !rx_valid && generator == 0 && agent.idle() && ack_valid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > limit) begin
+        fail($sformatf("%t: block not quiet after %0d cycles (queue %0d, rx_valid %b, credits %0d, lines waiting %0d)",
+                       $realtime, limit, rx_queue.size(), rx_valid, agent.credits, agent.pending.size()));
+        break;
+      end
+    end
+    model.settle_all(cycle);
+  endtask
+
+  task automatic wait_acks(longint unsigned target, int limit);
+    int waited;
+    waited = 0;
+    while (ack_count < target) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%t: ACK not seen within %0d cycles", $realtime, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_state(int conn, logic [31:0] rcv_nxt, logic [21:0] rcv_wnd);
+    context_t c;
+    if (!model.connections[conn].settled_state(c))
+      fail($sformatf("connection %0d: state not settled", conn));
+    else if (c.rcv_nxt != rcv_nxt || c.rcv_wnd != rcv_wnd)
+      fail($sformatf("connection %0d: model has rcv_nxt 0x%08h rcv_wnd %0d, hand calculation 0x%08h %0d",
+                     conn, c.rcv_nxt, c.rcv_wnd, rcv_nxt, rcv_wnd));
+  endtask
+
+  task automatic probe_all();
+    foreach (open_list[i]) probe(open_list[i]);
+    wait_drained();
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int length = 8);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // At least 8 coh_clk and 8 core_clk cycles
+  task automatic coh_reset_pulse(bit with_core);
+    coh_rst_n = 1'b0;
+    if (with_core) core_rst_n = 1'b0;
+    fork
+      repeat (8) @(posedge coh_clk);
+      repeat (8) @(posedge core_clk);
+    join
+    #0.1;
+    coh_rst_n = 1'b1;
+    if (with_core) core_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    coh_rst_n = 1'b0;
+    repeat (16) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    coh_rst_n = 1'b1;
+    replay_on_coh_reset = 1'b1;
+    wait_ready(1000);
+    register_read(REG_ID);
+    wait_drained();
+    banks = last_ack[39:32];
+    if (banks != 4 && banks != 8) begin
+      fail($sformatf("ID register gives %0d banks", banks));
+      banks = 8;
+    end
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int  worst;
+    int  best;
+    int  latency;
+    int  conn;
+    bit  covered[8][16];
+    longint unsigned acks_at_start;
+
+    foreach (covered[b, p]) covered[b][p] = 1'b0;
+    for (int b = 0; b < banks; b++) open_connection(b + 3 * banks, 32'h1000_0000 * b, 4, 2);
+    wait_drained();
+
+    // arrival stepped through both slot phases and all 16 cycles of the sweep period
+    worst = 0;
+    best = 1000;
+    for (int b = 0; b < banks; b++) begin
+      conn = b + 3 * banks;
+      for (int phase = 0; phase < 16; phase++) begin
+        if (phase % 4 == 3) begin
+          send_relative(conn, 0, 200, 1);
+          cycles(24);
+        end
+        while ((cycle + 2) % 16 != phase) @(negedge core_clk);
+        acks_at_start = ack_count;
+        if (phase % 4 == 3) send_relative(conn, 0, model.mss, 1);
+        else if (phase % 4 == 1) send_relative(conn, 5000, 100, 1);
+        else probe(conn);
+        wait_acks(acks_at_start + 1, 100);
+        latency = int'(last_ack_first - last_accept);
+        if (last_ack[123:112] != conn || last_ack[127:124] != KIND_IMMEDIATE)
+          fail($sformatf("latency case bank %0d phase %0d: unexpected ACK %s", b, phase, describe(last_ack)));
+        covered[b % 8][last_accept % 16] = 1'b1;
+        if (latency > worst) worst = latency;
+        if (latency < best) best = latency;
+        if (latency > 12)
+          fail($sformatf("bank %0d arrival phase %0d: event to ACK %0d cycles", b, last_accept % 16, latency));
+        cycles(4);
+      end
+    end
+    for (int b = 0; b < banks; b++)
+      for (int p = 0; p < 16; p++)
+        if (!covered[b][p]) fail($sformatf("latency: bank %0d arrival phase %0d not reached", b, p));
+    $display("latency: shortest %0d, longest %0d cycles", best, worst);
+    $display("FIGURE ack_latency_cycles %0d", worst);
+    wait_drained();
+  endtask
+
+  // SAME CONNECTION
+  task automatic stream(int conn_a, int conn_b, int events);
+    int style;
+    int conn;
+    int pick;
+    for (int i = 0; i < events; i++) begin
+      conn = (i % 2 == 0) ? conn_a : conn_b;
+      pick = below(20);
+      if (pick < 8) send_relative(conn, 0, model.mss, 1 + below(100));
+      else if (pick < 12) send_relative(conn, 0, 1 + below(1000), 1 + below(100));
+      else if (pick < 14) send_relative(conn, -1 - below(2000), 1, 1);
+      else if (pick < 16) send_relative(conn, 1 + below(3000), 100, 1);
+      else if (pick < 18) send_relative(conn, 0, 0, 1 + below(100));
+      else send_relative(conn, -200, 300 + below(1000), 1);
+    end
+  endtask
+
+  task automatic test_same_connection();
+    int conn;
+    int alias_conn;
+    conn = 5;
+    alias_conn = conn + 256 * banks;
+    open_connection(conn, 32'hFFFF_0000, 9, 6);
+    open_connection(alias_conn, 32'h7000_0000, 9, 3);
+    wait_drained();
+
+    // same-connection stream of 1,200 events
+    interval_max = 0;
+    interval_events = 0;
+    measure_interval = 1'b1;
+    stream(conn, conn, 1200);
+    while (rx_queue.size() != 0 || rx_valid) @(negedge core_clk);
+    measure_interval = 1'b0;
+    $display("same connection: %0d events, longest interval %0d cycles", interval_events, interval_max);
+    $display("FIGURE same_connection_interval_cycles %0d", interval_max);
+    if (interval_events < 1000) fail($sformatf("same-connection stream of %0d events only", interval_events));
+    if (interval_max > 2) fail($sformatf("same-connection interval %0d cycles", interval_max));
+    wait_drained();
+    probe(conn);
+    wait_drained();
+
+    // indexes i and i+256 of one bank, back to back
+    stream(conn, alias_conn, 400);
+    wait_drained();
+    probe(conn);
+    probe(alias_conn);
+    wait_drained();
+
+    // pointer updates folded into a same-connection stream
+    for (int round = 0; round < 40; round++) begin
+      stream(conn, alias_conn, 10);
+      cycles(3 + below(6));
+      application_read(conn, 0);
+      application_read(alias_conn, 1);
+    end
+    wait_drained();
+    probe(conn);
+    probe(alias_conn);
+    wait_drained();
+  endtask
+
+  // SUSTAINED LOAD
+  task automatic test_sustained();
+    longint unsigned lines_before;
+    real rx_rate;
+    real line_rate;
+    for (int conn = 0; conn < CONNECTIONS; conn++)
+      send(open_descriptor(conn, rnd(), rnd(), 4, 1 + conn % 3));
+    wait_drained(8000);
+
+    generator = 2;
+    rx_percent = 100;
+    line_every = 4;
+    ack_policy = 1;
+    cycles(1000);
+
+    window_rx = 0;
+    window_acks = 0;
+    window_cycles = 0;
+    lines_before = agent.lines_sent;
+    count_window = 1'b1;
+    cycles(10000);
+    count_window = 1'b0;
+    rx_rate = real'(window_rx) / real'(window_cycles);
+    line_rate = real'(agent.lines_sent - lines_before) / real'(window_cycles);
+
+    generator = 0;
+    line_every = 0;
+    $display("sustained: %0d cycles, %0d events, %0d lines, %0d ACKs", window_cycles, window_rx,
+             agent.lines_sent - lines_before, window_acks);
+    $display("FIGURE sustained_rx_events_per_cycle %0.4f", rx_rate);
+    $display("FIGURE sustained_snoop_lines_per_cycle %0.4f", line_rate);
+    if (rx_rate < 0.99) fail($sformatf("sustained receive rate %0.4f below 0.99", rx_rate));
+    if (line_rate < 0.2475) fail($sformatf("sustained line rate %0.4f below 0.2475", line_rate));
+    wait_drained(8000);
+    for (int i = 0; i < 64; i++) probe(below(CONNECTIONS));
+    wait_drained();
+  endtask
+
+  // POWER VIRUS
+  task automatic test_virus();
+    real start_ns;
+    real end_ns;
+    real ack_rate;
+    int  conn;
+
+    // traffic on lines 0 mod 8, armed deadlines on lines 4 mod 8, odd lines closed
+    for (int line = 0; line < LINES; line += 4)
+      for (int k = 0; k < 8; k++) begin
+        conn = 8 * line + k;
+        send(open_descriptor(conn, rnd(), rnd(), 4, below(4)));
+        if (line % 8 == 0) traffic_list.push_back(conn);
+      end
+    wait_drained(4000);
+    for (int line = 4; line < LINES; line += 8)
+      for (int k = 0; k < 8; k++) send_relative(8 * line + k, 0, 100 + below(500), 1);
+    wait_drained(4000);
+
+    generator = 3;
+    rx_percent = 100;
+    virus_lines = 1'b1;
+    ack_policy = 1;
+    cycles(300);
+
+    window_rx = 0;
+    window_acks = 0;
+    window_cycles = 0;
+    count_window = 1'b1;
+    start_ns = $realtime;
+    cycles(2500);
+    end_ns = $realtime;
+    count_window = 1'b0;
+    generator = 0;
+    virus_lines = 1'b0;
+
+    ack_rate = real'(window_acks) / real'(window_cycles);
+    $display("virus: %0d cycles, %0d events, %0d ACKs (%0.3f per cycle)", window_cycles, window_rx,
+             window_acks, ack_rate);
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    $display("FIGURE virus_end_ns %0.1f", end_ns);
+    if (ack_rate < 0.95) fail($sformatf("virus window sends %0.3f ACKs per cycle, not one every cycle", ack_rate));
+    wait_drained(8000);
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    real start_ns;
+    real end_ns;
+    longint unsigned acks_before;
+    longint unsigned credits_before;
+    for (int i = 0; i < 64; i++) open_connection(i * 61 % CONNECTIONS, rnd(), 4, 2);
+    wait_drained();
+    for (int i = 0; i < 32; i++) send_relative(open_list[i], 0, 100, 1);
+    wait_drained();
+
+    acks_before = ack_count;
+    credits_before = agent.credits_seen;
+    start_ns = $realtime;
+    cycles(5200);
+    end_ns = $realtime;
+    if (ack_count != acks_before) fail("ACK sent while idle");
+    if (agent.credits_seen != credits_before) fail("credit returned while idle");
+    if (rx_ready !== 1'b1) fail("rx_ready low while idle");
+    $display("FIGURE idle_start_ns %0.1f", start_ns);
+    $display("FIGURE idle_end_ns %0.1f", end_ns);
+    register_read(REG_STATUS);
+    wait_drained();
+  endtask
+
+  // RANDOM MIXED TRAFFIC
+  task automatic test_random();
+    int conn;
+    // ack_ready is held low in bursts here, which delays delayed ACKs beyond the bank's own queueing
+    model.allowance = 512;
+    register_write(REG_MSS, (seed % 2 == 0) ? 1000 : 1460);
+    register_write(REG_DACK_TIMEOUT, 1 + seed % 2);
+    for (int i = 0; i < 160; i++) begin
+      conn = below(CONNECTIONS);
+      open_connection(conn, rnd(), below(12), below(16));
+      if (i % 8 == 0) open_connection((conn + 256 * banks) % CONNECTIONS, rnd(), below(12), below(16));
+    end
+    // connections the generator leaves alone, so that their delayed ACKs fire under load
+    for (int i = 0; i < 32; i++) begin
+      conn = (8 * i + 4 * 256 + i % banks) % CONNECTIONS;
+      send(open_descriptor(conn, rnd(), rnd(), 2, 0));
+      sleepers.push_back(conn);
+    end
+    wait_drained();
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int i = 8 * phase; i < 8 * phase + 8; i++) send_relative(sleepers[i], 0, 1 + below(model.mss - 1), 1);
+      generator = 1;
+      rx_percent = 60 + 10 * phase;
+      line_every = 4 + 2 * phase;
+      ack_policy = 2;
+      ack_high_percent = 60 + 10 * phase;
+      cycles(3500);
+      generator = 0;
+      line_every = 0;
+      wait_drained(6000);
+    end
+    foreach (sleepers[i]) probe(sleepers[i]);
+    probe_all();
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    int first;
+    int conn;
+    longint unsigned timer_start;
+
+    // first snooped line after reset with one connection open
+    first = 8;
+    open_connection(first, 32'h0000_1000, 0, 0);
+    send_relative(first, 0, 1500, 1);
+    wait_drained();
+    for (int k = 1; k < 8; k++) agent.region[first + k] = 32'h0000_2000 * k;
+    agent.write_pointer(first, model.eager[first].rcv_nxt);
+    wait_drained();
+    if (model.window_updates != 1) fail($sformatf("first line: %0d window updates, one expected", model.window_updates));
+
+    // registers at reset, writes and read-only addresses
+    for (int addr = 0; addr < 6; addr++) register_read(addr);
+    register_read(8'hFF);
+    register_write(REG_MSS, 32'hABCD_05DC);
+    register_write(REG_DACK_TIMEOUT, 32'hFFFF_FFFF);
+    register_write(REG_TICK_LEN, 32'd5);
+    register_write(REG_ID, 32'h0);
+    register_write(REG_STATUS, 32'h0);
+    register_write(8'h77, 32'h1234_5678);
+    for (int addr = 0; addr < 6; addr++) register_read(addr);
+    register_read(8'h77);
+    register_write(REG_TICK_LEN, 32'h0001_0020);
+    register_read(REG_TICK_LEN);
+    register_write(REG_TICK_LEN, 32'd16);
+    wait_drained();
+
+    // MSS of 1000: the second full-sized segment and the update threshold
+    register_write(REG_MSS, 1000);
+    open_connection(40, 32'h4000_0000, 1, 0);
+    send_relative(40, 0, 600, 1);
+    send_relative(40, 0, 999, 1);
+    send_relative(40, 0, 1000, 1);
+    send_relative(40, 0, 1000, 1);
+    wait_drained();
+    agent.write_pointer(40, model.eager[40].consumed + 999);
+    wait_drained();
+    agent.write_pointer(40, model.eager[40].consumed + 1);
+    wait_drained();
+    register_write(REG_MSS, 1460);
+    wait_drained();
+
+    // OPEN and CLOSE behind queued events of the same connection
+    conn = 3;
+    open_connection(conn, 32'h3000_0000, 2, 1);
+    open_connection(conn + banks, 32'h3100_0000, 2, 1);
+    wait_drained();
+    ack_policy = 0;
+    for (int i = 0; i < 6; i++) probe(conn + banks);
+    send_relative(conn, 0, 700, 5);
+    send_relative(conn, 0, 1460, 5);
+    probe(conn);
+    send_relative(conn, 0, 300, 5);
+    send_relative(conn, 0, 1460, 5);
+    send(close_descriptor(conn));
+    send(data_descriptor(conn, 32'h0, 100, 32'h0));
+    send(open_descriptor(conn, 32'h3900_0000, 32'h77, 3, 2));
+    send(data_descriptor(conn, 32'h3900_0000 - 10, 10, 32'h78));
+    send(data_descriptor(conn, 32'h3900_0000 + 20, 10, 32'h78));
+    cycles(60);
+    wait_drained();
+
+    // delayed ACKs with a timeout of two ticks
+    register_write(REG_DACK_TIMEOUT, 2);
+    wait_drained();
+    for (int i = 0; i < 8; i++) open_connection(16 + i, 32'h1600_0000 + i, 0, 0);
+    open_connection(19 + 256 * banks, 32'h1900_0000, 0, 0);
+    wait_drained();
+    for (int i = 0; i < 8; i++) send_relative(16 + i, 0, 1460, 1);
+    send_relative(19 + 256 * banks, 0, 200, 1);
+    wait_drained();
+    // stale entry after a window update
+    agent.write_pointer(17, model.eager[17].rcv_nxt);
+    // re-armed after a window update
+    agent.write_pointer(18, model.eager[18].rcv_nxt);
+    // shared deadline row: the immediate ACK of 19 must leave 19+256 armed
+    send_relative(19, 0, 1460, 1);
+    // closed with a delayed ACK armed
+    send(close_descriptor(20));
+    // second small segment keeps the deadline
+    cycles(1000);
+    send_relative(21, 0, 500, 9);
+    wait_drained();
+    cycles(1000);
+    send_relative(18, 0, 300, 1);
+    wait_drained();
+    timer_start = cycle;
+    while (cycle < timer_start + 3 * 4096 + 2 * 64 + 200) begin
+      cycles(256);
+      for (int i = 0; i < 4; i++) probe(48 + i);
+    end
+    wait_drained();
+    for (int i = 16; i < 24; i++)
+      if (model.armed(i)) fail($sformatf("connection %0d still owes a delayed ACK", i));
+    if (model.armed(19 + 256 * banks)) fail("shared deadline row: delayed ACK lost");
+    register_write(REG_DACK_TIMEOUT, 12000);
+    wait_drained();
+  endtask
+
+  // WINDOW EDGE CASES
+  task automatic test_window();
+    int c;
+    logic [31:0] edge_seq;
+
+    // zero window, probes and a segment straddling the right edge
+    c = 9;
+    open_connection(c, 32'd1000, 0, 0);
+    send_relative(c, 0, 1460, 1);
+    send_relative(c, 0, 1460, 1);
+    send_relative(c, 0, 1176, 1);
+    wait_drained();
+    expect_state(c, 32'd5096, 22'd0);
+    send_relative(c, 0, 1, 1);
+    send_relative(c, 0, 0, 1);
+    send_relative(c, 5, 0, 1);
+    wait_drained();
+    expect_state(c, 32'd5096, 22'd0);
+    agent.write_pointer(c, 32'd3000);
+    wait_drained();
+    expect_state(c, 32'd5096, 22'd2000);
+    send_relative(c, 0, 2500, 1);
+    wait_drained();
+    expect_state(c, 32'd7096, 22'd0);
+    agent.write_pointer(c, 32'd7096);
+    wait_drained();
+    expect_state(c, 32'd7096, 22'd4096);
+    send_relative(c, -100, 4096 + 300, 1);
+    send_relative(c, -100, 150, 1);
+    send_relative(c, 100, 100, 1);
+    send_relative(c, 0, 10, 1, 1'b1);
+    send_relative(c, -1, 0, 1, 1'b1);
+    send_relative(c, 0, 0, 1, 1'b1);
+    send_relative(c, -10, 10, 1);
+    send_relative(c, -50, 60, 1, 1'b1);
+    wait_drained();
+    expect_state(c, 32'd7146, 22'd4046);
+
+    // timestamps across the wrap, scale and buffer clamps
+    c = 10;
+    send(open_descriptor(c, 32'hFFFF_F000, 32'hFFFF_FFF0, 12, 15));
+    open_list.push_back(c);
+    send(data_descriptor(c, 32'hFFFF_F000, 16'h2000, 32'h10));
+    send(data_descriptor(c, 32'h0000_1000, 1000, 32'h20));
+    send(data_descriptor(c, 32'h0000_1000 + 1000, 1460, 32'h30));
+    send_relative(c, -20, 10, 32'h40);
+    send(data_descriptor(c, 32'h0000_1000 + 2460, 0, 32'h50));
+    send(data_descriptor(c, 32'h0000_1000 + 2460, 0, 32'h45));
+    wait_drained();
+    if (model.eager[c].ts_recent != 32'h50) fail("model: timestamp echo rule");
+    probe(c);
+    open_connection(11, 32'h5555_5555, 9, 0);
+    probe(11);
+    wait_drained();
+
+    // unread pointers, stale and ahead of rcv_nxt
+    c = 12;
+    open_connection(c, 32'd5000, 0, 0);
+    send_relative(c, 0, 1000, 1);
+    send_relative(c, 0, 1000, 1);
+    wait_drained();
+    agent.write_pointer(c, 32'd4000);
+    wait_drained();
+    agent.write_pointer(c, 32'd7000 + 32'd3000);
+    wait_drained();
+    probe(c);
+    wait_drained();
+
+    // stale pointer while consumed is ahead of rcv_nxt, which still recomputes the window
+    c = 16;
+    open_connection(c, 32'h0c10_8dcb, 0, 0);
+    send_relative(c, 0, 1000, 1);
+    wait_drained();
+    agent.write_pointer(c, model.eager[c].rcv_nxt + 2000);
+    wait_drained();
+    send_relative(c, 0, 1000, 1);
+    wait_drained();
+    agent.write_pointer(c, model.eager[c].rcv_nxt);
+    wait_drained();
+    expect_state(c, 32'h0c10_959b, 22'd4096);
+
+    // threshold at half the buffer when MSS is larger
+    register_write(REG_MSS, 3000);
+    c = 13;
+    open_connection(c, 32'd0, 0, 0);
+    send_relative(c, 0, 3000, 1);
+    send_relative(c, 0, 1000, 1);
+    wait_drained();
+    agent.write_pointer(c, 32'd2047);
+    wait_drained();
+    expect_state(c, 32'd4000, 22'd96);
+    agent.write_pointer(c, 32'd2048);
+    wait_drained();
+    expect_state(c, 32'd4000, 22'd2144);
+    register_write(REG_MSS, 1460);
+
+    // closed connections and other operations
+    c = 14;
+    send(data_descriptor(c, 32'd0, 100, 32'd0));
+    agent.write_pointer(c, 32'h1234);
+    open_connection(15, 32'd0, 0, 0);
+    send(close_descriptor(15));
+    send(data_descriptor(15, 32'd0, 100, 32'd0));
+    send(close_descriptor(15));
+    for (int op = 0; op < 16; op++)
+      if (op == 0 || (op >= 4 && op <= 7) || op >= 10) send(register_descriptor(4'(op), 14, 32'hFFFF_FFFF));
+    wait_drained();
+    open_connection(15, 32'd9, 0, 0);
+    probe(15);
+    probe(14);
+    wait_drained();
+    probe_all();
+  endtask
+
+  // RESETS
+  // Core, coherence or both, asserted k core cycles after the agent sends a line that
+  // moves the window of an open connection, which steps it across the line's journey.
+  task automatic reset_during_line(int kind, int k);
+    int conn;
+    longint unsigned sent;
+    conn = 64 + 8 * k + k % banks;
+    open_connection(conn, 32'h2000_0000 + k, 0, 0);
+    send_relative(conn, 0, 1460, 1);
+    wait_drained();
+    sent = agent.lines_sent;
+    agent.write_pointer(conn, model.eager[conn].rcv_nxt);
+    while (agent.lines_sent == sent) @(negedge core_clk);
+    repeat (k) @(negedge core_clk);
+    reset_pulse(kind);
+    if (kind != 1) open_connection(conn, 32'h2100_0000 + k, 0, 0);
+    wait_drained();
+    probe(conn);
+    wait_drained();
+  endtask
+
+  task automatic reset_pulse(int kind);
+    case (kind)
+      0: begin
+        fork
+          core_reset_pulse(8);
+          begin
+            cycles(7);
+            register_read(REG_STATUS);
+          end
+        join
+        wait_ready(400);
+      end
+      1: coh_reset_pulse(1'b0);
+      default: begin
+        fork
+          coh_reset_pulse(1'b1);
+          begin
+            cycles(7);
+            register_read(REG_STATUS);
+          end
+        join
+        wait_ready(400);
+      end
+    endcase
+  endtask
+
+  // Banks stall behind full ACK queues, so lines back up into the FIFO. The first lines fill
+  // the bank queues, so the line of the chosen connection goes fourth to land in the FIFO.
+  task automatic fill_snoop_fifo(int conn);
+    ack_policy = 0;
+    for (int i = 0; i < 12 * banks; i++) probe(open_list[i % open_list.size()]);
+    cycles(60);
+    for (int i = 0; i < 24; i++) begin
+      if (i == 3) application_read(conn, 0);
+      application_read(open_list[i % open_list.size()], 0);
+    end
+    cycles(80);
+    if (agent.credits != 0) fail($sformatf("snoop FIFO not full before reset (%0d credits held)", agent.credits));
+  endtask
+
+  task automatic test_reset(int kind);
+    int zero_conn;
+    model.allowance = 512;
+    for (int i = 0; i < 48; i++) open_connection(8 * i + i % banks, rnd(), below(3), below(3));
+    wait_drained();
+
+    // reset in mid-traffic
+    generator = 1;
+    rx_percent = 80;
+    line_every = 5;
+    ack_policy = 2;
+    cycles(400 + below(200));
+    reset_pulse(kind);
+    if (kind != 1) begin
+      generator = 0;
+      line_every = 0;
+      foreach (open_list[i]) send(open_descriptor(open_list[i], rnd(), rnd(), below(3), below(3)));
+      generator = 1;
+      line_every = 5;
+    end
+    cycles(400);
+    generator = 0;
+    line_every = 0;
+    wait_drained(6000);
+    probe_all();
+
+    // core reset with a full snoop FIFO, or coherence reset with lines in it, one of them
+    // reopening a zero window
+    zero_conn = 1;
+    open_connection(zero_conn, 32'h0FFF_0000, 0, 0);
+    send_relative(zero_conn, 0, 4096, 1);
+    wait_drained();
+    if (model.eager[zero_conn].rcv_wnd != 0) fail("zero-window connection has a window");
+    fill_snoop_fifo(zero_conn);
+    reset_pulse(kind);
+    ack_policy = 1;
+    if (kind != 1) foreach (open_list[i]) send(open_descriptor(open_list[i], rnd(), rnd(), below(3), below(3)));
+    wait_drained(6000);
+    probe_all();
+
+    // reset asserted in each cycle of a line's journey between the clocks
+    for (int k = 0; k < 16; k++) reset_during_line(kind, k);
+    probe_all();
+    if (core_resets != ((kind == 1) ? 0 : 18) || coh_resets != ((kind == 0) ? 0 : 18))
+      fail($sformatf("%0d core and %0d coherence resets seen", core_resets, coh_resets));
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    $display("%s: %0d cycles, %0d events, %0d ACKs (%0d immediate, %0d delayed, %0d window updates, %0d responses), %0d lines, %0d core and %0d coherence resets",
+             test_name, cycle, rx_accepted, model.acks, model.immediate_acks, model.delayed_acks,
+             model.window_updates, model.responses, agent.lines_sent, core_resets, coh_resets);
+    if (model.errors + bench_failures + port_failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d model, %0d bench, %0d port failures", test_name, model.errors,
+               bench_failures, port_failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_conn=%d", model.trace_conn)) model.trace_conn = -1;
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    for (int i = 0; i < 8; i++) void'(rnd());
+
+    start_up();
+    case (test_name)
+      "latency":         test_latency();
+      "same_connection": test_same_connection();
+      "sustained":       test_sustained();
+      "virus":           test_virus();
+      "idle":            test_idle();
+      "random":          test_random();
+      "config":          test_config();
+      "window":          test_window();
+      "reset_core":      test_reset(0);
+      "reset_coh":       test_reset(1);
+      "reset_both":      test_reset(2);
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    if (!agent.idle()) fail($sformatf("%0d credits at the end, eight expected", agent.credits));
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    string name;
+    int    limit;
+    if (!$value$plusargs("test=%s", name)) name = "latency";
+    case (name)
+      "latency", "same_connection", "idle", "window": limit = 20000;
+      "virus":                                         limit = 30000;
+      "sustained", "config":                           limit = 40000;
+      "random":                                        limit = 60000;
+      default:                                         limit = 120000;
+    endcase
+    repeat (limit) @(posedge core_clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", name, limit));
+    finish_run();
+  end
+
+endmodule
