@@ -1,0 +1,88 @@
+BUILD ?= build
+BANKS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# SYNTHESIS SETTINGS
+# All three thresholds are offered. At high effort about 7% of the cells come out SLVT, which
+# leaves repair in layout most of the share that the limit of 28% allows.
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_THREADS := 8
+SYNTH_EFFORT ?= high
+# Inferred gates cover the registers that no gate of the RTL reaches, the snoop FIFO above all.
+# Their test enables come out tied low, so scan insertion must join them to scan_en.
+SYNTH_CLOCK_GATING ?= 1
+SYNTH_CLOCK_GATE_BITS ?= 16
+SYNTH_SDC ?= constraints/func.sdc
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+RTL_FILES ?= rtl/oma_pkg.sv $(filter-out rtl/oma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
+	$(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_256x34.lib
+
+SYNTH_SETTINGS := BANKS=$(BANKS) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATING=$(SYNTH_CLOCK_GATING):$(SYNTH_CLOCK_GATE_BITS)
+
+.PHONY: synth equiv FORCE
+
+synth: $(SYNTH_DIR)/oldmeldrum_ack.v
+
+# Rebuild whenever the settings change.
+$(SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_DIR)/oldmeldrum_ack.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(BANKS) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so it runs in the
+# real folder with its inputs one level below. Only exit 0 passes.
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/oldmeldrum_ack.v
+EQUIV_HINTS := $(if $(filter 1,$(SYNTH_CLOCK_GATING)),hints,stages)
+EQUIV_WALL_S ?= 3600
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top oldmeldrum_ack $(addprefix --lib ,$(SYNTH_LIBS)) -G BANKS=$(BANKS) --ignore-assertions \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/$(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: oldmeldrum_ack"; \
+	  echo "verilog_design2_top: oldmeldrum_ack"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, coh_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter 1,$(SYNTH_CLOCK_GATING)),echo "clock_gates: as_enables";) \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
