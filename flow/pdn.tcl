@@ -1,0 +1,82 @@
+# SUPPLY NETS
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# BUMP PADS
+# Each bump lands on a 20 um M9 pin shape. VDD sits where i + j is even.
+set bump_layer [[[ord::get_db] getTech] findLayer M9]
+set power_term [odb::dbBTerm_create [$block findNet $power_net] $power_net]
+set ground_term [odb::dbBTerm_create [$block findNet $ground_net] $ground_net]
+foreach term [list $power_term $ground_term] {
+  $term setSigType [[$term getNet] getSigType]
+  $term setIoType INOUT
+}
+set bump_half [expr {$bump_size / 2}]
+set bump_count 0
+for {set i 0} {$bump_offset + $i * $bump_pitch + $bump_half <= $die_width} {incr i} {
+  for {set j 0} {$bump_offset + $j * $bump_pitch + $bump_half <= $die_height} {incr j} {
+    set x [expr {$bump_offset + $i * $bump_pitch}]
+    set y [expr {$bump_offset + $j * $bump_pitch}]
+    set term [expr {($i + $j) % 2 == 0 ? $power_term : $ground_term}]
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $bump_layer \
+      [expr {round(($x - $bump_half) * $dbu)}] [expr {round(($y - $bump_half) * $dbu)}] \
+      [expr {round(($x + $bump_half) * $dbu)}] [expr {round(($y + $bump_half) * $dbu)}]
+    $pin setPlacementStatus FIRM
+    incr bump_count
+  }
+}
+utl::info FLW 40 "Placed $bump_count bump pads."
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Vertical straps at a base pitch everywhere, with a second set halfway between
+# them over each logic column. M6 gets its second set over both tiers.
+set mesh {M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.224 10.8 0.8}
+foreach {layer width spacing pitch offset} $mesh {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  if {$layer == "M6"} {
+    set ranges [list [list $south_y [expr {$south_y + $context_height}]] \
+      [list $north_y [expr {$north_y + $context_height}]]]
+    set origin $core_lly
+  } else {
+    set ranges $column_ranges
+    set origin $core_llx
+  }
+  foreach range $ranges {
+    lassign $range low high
+    set first [expr {int(ceil(($low - $origin - $offset - $pitch / 2) / $pitch))}]
+    set last [expr {int(floor(($high - $origin - $offset - $pitch / 2 - 2 * $width - $spacing) / $pitch))}]
+    if {$last >= $first} {
+      add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+        -offset [expr {$offset + $pitch / 2 + $first * $pitch}] -number_of_straps [expr {$last - $first + 1}]
+    }
+  }
+}
+
+# M8 and M9 carry only power. Straps over 1 um wide need 1 um of spacing on these layers.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep the via arrays to the deck's spacing between these layers.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRIDS
+# The SRAMs' supply pins run east to west on M4, so the M5 straps cross them,
+# at twice the base density to carry each SRAM's own current to M6.
+define_pdn_grid -name sram -macro -cells [list $context_master $deadline_master] -halo 1.0 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.64 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen

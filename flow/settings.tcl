@@ -1,0 +1,87 @@
+# LIBRARIES
+set vt_flavours {R L SL}
+set vt_library_names {RVT LVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL*}   ;# scan flops may still be resized
+set thread_count 4
+
+# FLOORPLAN
+set floorplan_utilization 0.57
+set floorplan_aspect 1.5                ;# core width over height
+set core_margin 1.08                    ;# die edge to core, four rows
+set site_name asap7sc7p5t
+set strip_width 14.0                    ;# west and east strips
+set channel_width 12.0                  ;# centre of each tier
+set spine_min_height 20.0
+set macro_grid 0.048                    ;# M4 track pitch, keeps SRAM pins on track
+set macro_halo 1.5                      ;# keep-out around every SRAM
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# MACROS
+set context_master fakeram_256x128
+set deadline_master fakeram7_256x34
+set macro_bank_pattern {bank_gen\[([0-9]+)\]}
+set macro_context_pattern {g_context\[([0-9]+)\]}
+set macros_per_bank {2 1}               ;# context and deadline SRAMs
+set tile_banks {{0 1 2 3} {4 5 6 7}}    ;# north tier then south tier, west to east
+
+# PINS
+set pin_spacing 0.08                    ;# edge length given to each pin
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set west_pins {rx_*}
+set east_pins {ack_*}
+set north_pins {snp_* coh_clk coh_rst_n}
+set south_pins {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# POWER
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_size 20.0
+set power_net VDD
+set ground_net VSS
+
+# IR ESTIMATE
+set virus_supply 0.70                   ;# typical corner
+set virus_activity 0.4                  ;# transitions a cycle, every net
+set virus_input_activity 0.5            ;# random data at the ports
+set sram_power {fakeram_256x128 10.1 fakeram7_256x34 5.7}   ;# mW, Liberty at full activity plus the stated figure
+set grid_resistance {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
+
+# SCAN
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_master_format SDFHx%s_ASAP7_75t_%s
+set scan_chains {core_clk 14 coh_clk 2}
+set scan_sync_pattern {_sync\.[^.]+$}     ;# flops of the synchronizer cells
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_band_height 10.8               ;# band of the snake that orders the chains
+
+# PLACEMENT
+# Cells and taps fill about a third of the rows outside the SRAMs. A target of
+# 0.60 keeps logic close to the SRAM pins and still leaves each area room for
+# hold buffers, the clock tree and repair, which add 7 to 16 points.
+set place_density 0.60
+set place_seed 1
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_max_skew 40                   ;# ps, leaves 20 ps of the 60 ps limit to routing
+
+# REPAIR MARGINS
+set setup_margin 10                     ;# ps, about 1% of the period for extraction
+set hold_margin 15                      ;# ps, covers the fast corner's shorter wires
+
+# ROUTING
+set routing_adjustment 0.25
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
