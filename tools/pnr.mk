@@ -1,0 +1,92 @@
+# FLOORPLAN TO PLACEMENT
+# laypnr runs the OpenROAD scripts in flow/, each stage reading the database
+# that the one before it saved. PNR_NETLIST can point at another netlist.
+BUILD ?= build
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/oldmeldrum_ack.v
+PNR_SDC ?= constraints/func.sdc
+PNR_SETTINGS := flow/settings.tcl flow/libraries.tcl
+PNR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR_DIR)
+
+# laypnr ends with 1 on a script error; its log is kept and its tail shown.
+define pnr_stage
+	@mkdir -p $(PNR_DIR)
+	$(PNR_ENV) $(2) laypnr -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: floorplan place cts route final gds ir_estimate check_floorplan check_floorplan_faults images
+
+floorplan: $(PNR_DIR)/floorplan.odb
+place: $(PNR_DIR)/place.odb
+images: $(PNR_DIR)/placed.png
+
+# Both stages leave scan_en and test_mode free, so that shift paths are timed.
+$(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha
+	$(call pnr_stage,floorplan,TEST_INPUTS_FREE=1)
+	grep -E 'FLW-00(12|20|28)' $(PNR_DIR)/floorplan.log
+
+$(PNR_DIR)/place.odb: $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/floorplan.odb.sha
+	$(call pnr_stage,place,TEST_INPUTS_FREE=1)
+	grep -E '^worst slack|^tns|FLW-0055' $(PNR_DIR)/place.log
+
+$(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
+
+ir_estimate: $(PNR_DIR)/place.odb flow/ir_estimate.tcl $(PNR_SETTINGS)
+	$(call pnr_stage,ir_estimate,)
+	grep -E 'FLW-006|^Net |Total power|Worstcase IR drop|Percentage drop' $(PNR_DIR)/ir_estimate.log
+
+# FLOORPLAN CHECK
+PNR_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(PNR_LEFS)) \
+	--floorplan $(PNR_DIR)/floorplan.def
+
+check_floorplan: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
+	$(PNR_CHECK) --placed $(PNR_DIR)/place.def
+
+# Each case plants one fault in the placed DEF, and the check must fail on it
+# with the case's message.
+PNR_FAULTS := macro_overlap pin_side
+
+check_floorplan_faults: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
+	@mkdir -p $(PNR_DIR)/faults
+	@for fault in $(PNR_FAULTS); do \
+		message=$$(python3 tests/cases/floorplan_bad.py $$fault $(PNR_DIR)/place.def $(PNR_DIR)/faults/$$fault.def) || exit 1; \
+		if $(PNR_CHECK) --placed $(PNR_DIR)/faults/$$fault.def > $(PNR_DIR)/faults/$$fault.log 2>&1; then \
+			echo "$$fault: the check passed a bad floorplan"; exit 1; \
+		fi; \
+		grep -q "MISS:.*$$message" $(PNR_DIR)/faults/$$fault.log \
+			|| { echo "$$fault: the check failed without '$$message'"; cat $(PNR_DIR)/faults/$$fault.log; exit 1; }; \
+		echo "$$fault: rejected as expected"; \
+	done
+
+# PICTURE
+$(PNR_DIR)/placed.png: $(PNR_DIR)/place.def scripts/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/place.def IMAGE=$@ klayout -zz -r scripts/layout_image.py \
+		> $(PNR_DIR)/image.log 2>&1 || { tail -n 20 $(PNR_DIR)/image.log; exit 1; }
+
+# CLOCK TREE TO FINAL
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+final: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/cts.odb: $(call stamp,cts,flow/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/place.odb.sha
+	$(call pnr_stage,cts,TEST_INPUTS_FREE=1)
+	grep -E '^worst slack|^tns' $(PNR_DIR)/cts.log | tail -n 3
+
+$(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/cts.odb.sha
+	$(call pnr_stage,route,TEST_INPUTS_FREE=1)
+	grep -E '^worst slack|^tns|DRT-|GRT-0' $(PNR_DIR)/route.log | tail -n 12
+
+$(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha
+	$(call pnr_stage,final,)
+
+# The stream-out merges the cells' layouts with KLayout; the SRAMs have none.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def2gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def GDS=$@ klayout -zz -r scripts/def2gds.py \
+		> $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
