@@ -44,7 +44,7 @@ module bank
     logic [1:0]    op;
     logic [IW-1:0] index;
     logic [31:0]   seq;
-    logic [15:0]   len;             // OPEN: buf_log2 and wscale in the low byte
+    logic [15:0]   len;             // buf_log2 and wscale of an OPEN
     logic [31:0]   tsval;
   } queued_event_t;
 
@@ -65,10 +65,17 @@ module bank
     return DW'((index >> 9) << 8) | DW'(index[7:0]);
   endfunction
 
-  function automatic logic [15:0] scale_window(input logic [21:0] window, input logic [3:0] shift);
-    logic [21:0] shifted;
-    shifted = window >> shift;
-    return (|shifted[21:16]) ? 16'hffff : shifted[15:0];
+  // The shift arrives one-hot, so the overflow test runs beside the shift instead of after it.
+  function automatic logic [15:0] scale_window(input logic [21:0] window, input logic [15:0] shift);
+    logic [15:0] shifted;
+    logic        over;
+    shifted = '0;
+    over = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      shifted = shifted | (shift[k] ? 16'(window >> k) : 16'd0);
+      over = over | (shift[k] && |(window >> (16 + k)));
+    end
+    return over ? 16'hffff : shifted;
   endfunction
 
   // CLOCK GATE
@@ -85,7 +92,7 @@ module bank
   // CONFIGURATION COPIES
   logic [15:0] mss_q;
   logic        mss_zero;
-  logic [15:0] mss_half_ge;         // bit k: mss >= 2048 << k
+  logic [15:0] mss_half_ge;         // bit k set for mss >= 2048 << k
   logic [15:0] arm_tick;
 
   always_ff @(posedge gated_clk) begin
@@ -175,6 +182,9 @@ module bank
   end
 
   // PIPELINE STATE SEEN BY ISSUE
+  logic          r_valid;
+  kind_t         r_kind;
+  logic [IW-1:0] r_index;
   logic          c1_valid;
   kind_t         c1_kind;
   logic [IW-1:0] c1_index;
@@ -185,6 +195,9 @@ module bank
   logic [IW-1:0] wb_index;
   context_t      wb_ctx;
   logic [33:0]   wb_dl;
+  logic          c2_valid;
+  logic [IW-1:0] c2_index;
+  logic          c2_dl_hold;
   logic [2:0]    ack_count;
 
   // SWEEP ENGINE
@@ -229,15 +242,16 @@ module bank
   );
 
   // ISSUE
-  // Deadline rows held by the update in C1 (B) or in write-back (A) are forwarded, so their read is skipped.
+  // The candidate is picked from the queue flags alone, so the SRAM address does not wait for the grant.
+  // A sweep claim needs an empty timer queue, so it can only hold back a receive DATA event.
   logic          b_holds_row;
   logic          a_holds_row;
-  logic          timer_held;
-  logic          rx_held;
   logic          rx_is_data;
-  logic          timer_ok;
-  logic          rx_ok;
-  logic          snoop_ok;
+  logic          rx_held;
+  logic          rx_blocked;
+  logic          pick_timer;
+  logic          pick_rx;
+  logic          pick_snoop;
   logic          ack_room;
   logic          issue_open;
   logic          turn_snoop;
@@ -245,8 +259,6 @@ module bank
   kind_t         issue_kind;
   logic [IW-1:0] issue_index;
   logic [31:0]   issue_seq;
-  logic [15:0]   issue_len;
-  logic [31:0]   issue_tsval;
   logic          issue_ctx_read;
   logic          issue_ctx_a;
   logic          issue_ctx_b;
@@ -255,21 +267,18 @@ module bank
 
   assign b_holds_row = c1_valid && (c1_kind.data || c1_kind.timer);
   assign a_holds_row = wb_valid && wb_dl_hold;
-  assign timer_held = (b_holds_row && deadline_row(c1_index) == deadline_row(timer_index))
-                   || (a_holds_row && deadline_row(wb_index) == deadline_row(timer_index));
-  assign rx_held = (b_holds_row && deadline_row(c1_index) == deadline_row(rx_head.index))
-                || (a_holds_row && deadline_row(wb_index) == deadline_row(rx_head.index));
   assign rx_is_data = rx_head.op == EV_DATA;
+
+  assign pick_timer = timer_valid;
+  assign pick_rx = !timer_valid && rx_head_valid && (!snoop_head_valid || !turn_snoop);
+  assign pick_snoop = !timer_valid && snoop_head_valid && (!rx_head_valid || turn_snoop);
 
   assign ack_room = {1'b0, ack_count} + {3'b0, c1_valid} <= 4'd3;
   assign issue_open = slot_even && init_done && ack_room;
-  assign timer_ok = timer_valid && !(sweep_claim && !timer_held);
-  assign rx_ok = rx_head_valid && !(sweep_claim && rx_is_data && !rx_held);
-  assign snoop_ok = snoop_head_valid;
-
-  assign grant_timer = issue_open && timer_ok;
-  assign grant_rx = issue_open && !timer_ok && rx_ok && (!snoop_ok || !turn_snoop);
-  assign grant_snoop = issue_open && !timer_ok && snoop_ok && (!rx_ok || turn_snoop);
+  assign rx_blocked = sweep_claim && rx_is_data && !rx_held;
+  assign grant_timer = issue_open && pick_timer;
+  assign grant_rx = issue_open && pick_rx && !rx_blocked;
+  assign grant_snoop = issue_open && pick_snoop;
   assign issue_valid = grant_timer || grant_rx || grant_snoop;
 
   always_ff @(posedge gated_clk) begin
@@ -281,38 +290,81 @@ module bank
       turn_snoop <= 1'b0;
   end
 
+  // FORWARDING MATCHES PER CANDIDATE
+  logic timer_ctx_a;
+  logic timer_ctx_b;
+  logic timer_dl_a;
+  logic timer_dl_b;
+  logic rx_ctx_a;
+  logic rx_ctx_b;
+  logic rx_dl_a;
+  logic rx_dl_b;
+  logic snoop_ctx_a;
+  logic snoop_ctx_b;
+
+  assign timer_ctx_a = wb_valid && wb_ctx_write && wb_index == timer_index;
+  assign timer_ctx_b = c1_valid && |c1_kind && c1_index == timer_index;
+  assign timer_dl_a = a_holds_row && deadline_row(wb_index) == deadline_row(timer_index);
+  assign timer_dl_b = b_holds_row && deadline_row(c1_index) == deadline_row(timer_index);
+  assign rx_ctx_a = wb_valid && wb_ctx_write && wb_index == rx_head.index;
+  assign rx_ctx_b = c1_valid && |c1_kind && c1_index == rx_head.index;
+  assign rx_dl_a = a_holds_row && deadline_row(wb_index) == deadline_row(rx_head.index);
+  assign rx_dl_b = b_holds_row && deadline_row(c1_index) == deadline_row(rx_head.index);
+  assign snoop_ctx_a = wb_valid && wb_ctx_write && wb_index == snoop_head.index;
+  assign snoop_ctx_b = c1_valid && |c1_kind && c1_index == snoop_head.index;
+
+  // DEADLINE HOLD OF THE NEXT RECEIVE EVENT
+  // Tested a cycle early, against the updates that will be in C1 and write-back at the next issue slot,
+  // to keep the compares off the grant path.
+  logic [IW-1:0] rx_next_index;
+  logic          r_holds_row;
+  logic          c2_holds_row;
+
+  assign rx_next_index = rx_head_valid ? rx_head.index : rx_in.index;
+  assign r_holds_row = r_valid && (r_kind.data || r_kind.timer);
+  assign c2_holds_row = c2_valid && c2_dl_hold;
+
+  always_ff @(posedge gated_clk) begin
+    rx_held <= (r_holds_row && deadline_row(r_index) == deadline_row(rx_next_index))
+            || (c2_holds_row && deadline_row(c2_index) == deadline_row(rx_next_index));
+  end
+
+  // ISSUED UPDATE
   always_comb begin
     issue_kind = '0;
     issue_index = snoop_head.index;
     issue_seq = snoop_head.value;
-    issue_len = rx_head.len;
-    issue_tsval = rx_head.tsval;
-    if (grant_timer) begin
+    issue_ctx_a = snoop_ctx_a;
+    issue_ctx_b = snoop_ctx_b;
+    issue_dl_a = 1'b0;
+    issue_dl_b = 1'b0;
+    if (pick_timer) begin
       issue_kind.timer = 1'b1;
       issue_index = timer_index;
+      issue_ctx_a = timer_ctx_a;
+      issue_ctx_b = timer_ctx_b;
+      issue_dl_a = timer_dl_a;
+      issue_dl_b = timer_dl_b;
     end
-    else if (grant_rx) begin
+    else if (pick_rx) begin
       issue_kind.data = rx_head.op == EV_DATA;
       issue_kind.open = rx_head.op == EV_OPEN;
       issue_kind.close = rx_head.op == EV_CLOSE;
       issue_index = rx_head.index;
       issue_seq = rx_head.seq;
+      issue_ctx_a = rx_ctx_a;
+      issue_ctx_b = rx_ctx_b;
+      issue_dl_a = rx_dl_a;
+      issue_dl_b = rx_dl_b;
     end
-    else if (grant_snoop)
+    else if (pick_snoop)
       issue_kind.pointer = 1'b1;
   end
 
   assign issue_ctx_read = grant_timer || grant_snoop || (grant_rx && rx_is_data);
-  assign issue_dl_read = (grant_timer && !timer_held) || (grant_rx && rx_is_data && !rx_held);
-  assign issue_ctx_a = wb_valid && wb_ctx_write && wb_index == issue_index;
-  assign issue_ctx_b = c1_valid && |c1_kind && c1_index == issue_index;
-  assign issue_dl_a = a_holds_row && deadline_row(wb_index) == deadline_row(issue_index);
-  assign issue_dl_b = b_holds_row && deadline_row(c1_index) == deadline_row(issue_index);
+  assign issue_dl_read = (grant_timer && !(timer_dl_a || timer_dl_b)) || (grant_rx && rx_is_data && !rx_held);
 
   // R STAGE
-  logic          r_valid;
-  kind_t         r_kind;
-  logic [IW-1:0] r_index;
   logic [31:0]   r_seq;
   logic [15:0]   r_len;
   logic [31:0]   r_tsval;
@@ -332,8 +384,8 @@ module bank
     r_kind <= issue_kind;
     r_index <= issue_index;
     r_seq <= issue_seq;
-    r_len <= issue_len;
-    r_tsval <= issue_tsval;
+    r_len <= rx_head.len;
+    r_tsval <= rx_head.tsval;
     r_ctx_a <= issue_ctx_a;
     r_ctx_b <= issue_ctx_b;
     r_dl_a <= issue_dl_a;
@@ -538,10 +590,7 @@ module bank
   end
 
   // C2 STAGE REGISTERS
-  logic          c2_valid;
-  logic [IW-1:0] c2_index;
   logic          c2_ctx_write;
-  logic          c2_dl_hold;
   logic          c2_dl_write;
   logic          c2_data_send;
   logic          c2_data_arm;
@@ -553,10 +602,14 @@ module bank
   logic [21:0]   c2_rcv_wnd;
   logic [3:0]    c2_buf_log2;
   logic [3:0]    c2_wscale;
+  logic [15:0]   c2_scale;
   logic [1:0]    c2_dack;
   logic          c2_free_negative;
   logic [21:0]   c2_free;
   logic [21:0]   c2_threshold;
+  logic [21:0]   c2_buffer;
+  logic [21:0]   c2_room;          // buffer less threshold
+  logic [15:0]   c2_scaled_buffer;
   logic          c2_threshold_zero;
   logic [33:0]   c2_dl;
 
@@ -579,19 +632,22 @@ module bank
     c2_rcv_wnd <= advance_full ? ~last_past_edge[21:0] : advance_trim ? 22'd0 : base_rcv_wnd;
     c2_buf_log2 <= base_buf_log2;
     c2_wscale <= base_wscale;
+    c2_scale <= 16'd1 << base_wscale;
     c2_dack <= base_dack;
     c2_free_negative <= advance_full ? free_full[31] : advance_trim ? free_trim[31] : pointer_take ? free_pointer[31] : free_kept[31];
     c2_free <= advance_full ? free_full[21:0] : advance_trim ? free_trim[21:0] : pointer_take ? free_pointer[21:0] : free_kept[21:0];
     c2_threshold <= threshold;
+    c2_buffer <= buffer;
+    c2_room <= buffer - threshold;
+    c2_scaled_buffer <= scale_window(buffer, 16'd1 << base_wscale);
     c2_threshold_zero <= !half_ge && mss_zero;
     c2_dl <= new_row;
   end
 
   // C2 WINDOW
-  // Used space is clamped to [0, B]; the margins compare free - rcv_wnd with the threshold.
+  // Used space is clamped to the range 0 to B, and each margin compares free - rcv_wnd with the threshold.
   logic        used_negative;
   logic        used_over;
-  logic [21:0] c2_buffer;
   logic        mid_short;
   logic        empty_short;
   logic        fits;
@@ -607,9 +663,8 @@ module bank
 
   assign used_negative = $signed(c2_rcv_nxt - c2_consumed) < 0;
   assign used_over = !used_negative && c2_free_negative;
-  assign c2_buffer = 22'd4096 << c2_buf_log2;
   assign mid_short = $signed(24'(c2_free) - 24'(c2_rcv_wnd) - 24'(c2_threshold)) < 0;
-  assign empty_short = $signed(24'(c2_buffer) - 24'(c2_rcv_wnd) - 24'(c2_threshold)) < 0;
+  assign empty_short = c2_room < c2_rcv_wnd;
 
   always_comb begin
     if (used_negative)
@@ -621,8 +676,8 @@ module bank
   end
 
   assign free_clamped = used_negative ? c2_buffer : used_over ? 22'd0 : c2_free;
-  assign scaled_free = used_negative ? scale_window(c2_buffer, c2_wscale) : used_over ? 16'd0 : scale_window(c2_free, c2_wscale);
-  assign scaled_kept = scale_window(c2_rcv_wnd, c2_wscale);
+  assign scaled_free = used_negative ? c2_scaled_buffer : used_over ? 16'd0 : scale_window(c2_free, c2_scale);
+  assign scaled_kept = scale_window(c2_rcv_wnd, c2_scale);
   assign recompute = c2_data_send || c2_timer_send || c2_pointer_open;
   assign moved = recompute && fits;
   assign final_rcv_wnd = moved ? free_clamped : c2_rcv_wnd;

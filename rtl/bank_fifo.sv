@@ -1,4 +1,4 @@
-// Synchronous first-in first-out queue of a bank.
+// Synchronous first-in first-out queue of a bank with its head in a register.
 module bank_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -19,6 +19,7 @@ module bank_fifo #(
   logic [WIDTH-1:0] entries [DEPTH];
   logic [PW-1:0]    write_pointer;
   logic [PW-1:0]    read_pointer;
+  logic [PW-1:0]    next_pointer;
   logic [CW-1:0]    count_next;
 
   // STORAGE
@@ -27,7 +28,18 @@ module bank_fifo #(
       entries[write_pointer] <= push_data;
   end
 
-  assign head = entries[read_pointer];
+  // HEAD REGISTER
+  // The head is loaded from the entry behind it on a pop, or straight from the input when the queue runs empty.
+  assign next_pointer = read_pointer + PW'(1);
+
+  always_ff @(posedge clk) begin
+    if (pop && count == CW'(1) && push)
+      head <= push_data;
+    else if (pop)
+      head <= entries[next_pointer];
+    else if (count == '0 && push)
+      head <= push_data;
+  end
 
   // POINTERS AND OCCUPANCY
   assign count_next = count + CW'(push) - CW'(pop);
@@ -43,7 +55,7 @@ module bank_fifo #(
       if (push)
         write_pointer <= write_pointer + PW'(1);
       if (pop)
-        read_pointer <= read_pointer + PW'(1);
+        read_pointer <= next_pointer;
       count <= count_next;
       valid <= count_next != '0;
     end

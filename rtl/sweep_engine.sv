@@ -38,7 +38,8 @@ module sweep_engine #(
   assign claim = due && deficit >= 4'd4;
   assign busy = deficit != 4'd0 || pending || timer_valid;
 
-  // Strobes beyond the counter's range are dropped; the sweep then runs late by that many rows.
+  // The deficit falls in the cycle after a read to keep the issue logic off its input.
+  // Strobes beyond the counter's range are dropped, and the sweep then runs late by that many rows.
   always_ff @(posedge clk) begin
     if (rst) begin
       deficit <= 4'd0;
@@ -48,7 +49,7 @@ module sweep_engine #(
     else begin
       pending <= read;
       if (active)
-        deficit <= deficit + 4'(row_strobe && deficit != 4'hf) - 4'(read);
+        deficit <= deficit + 4'(row_strobe && deficit != 4'hf) - 4'(pending);
       if (pending)
         row <= row + DW'(1);
     end
