@@ -35,6 +35,16 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT HOLD
+# The functional constraints hold scan_en low, which leaves the scan inputs
+# untimed. The shift constraints time them, so hold on the chains is repaired
+# under those, and the functional constraints are read back for the rest.
+read_sdc $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

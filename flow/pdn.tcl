@@ -80,3 +80,15 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# BUMP METAL
+# A pad is a pin shape only. Each gets a square of M9 on its own net, so that
+# the port is drawn metal and the straps under it join it.
+foreach term [list $power_term $ground_term] {
+  set bump_wire [odb::dbSWire_create [$term getNet] ROUTED]
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      odb::dbSBox_create $bump_wire $bump_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+  }
+}

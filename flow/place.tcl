@@ -26,6 +26,7 @@ source $flow_dir/scan_stitch.tcl
 # leaves its net of 21,000 loads unbuffered unless -case_ports is given.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

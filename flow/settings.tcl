@@ -2,7 +2,7 @@
 set vt_flavours {R L SL}
 set vt_library_names {RVT LVT SLVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL*}   ;# scan flops may still be resized
-set thread_count 4
+set thread_count 8
 
 # FLOORPLAN
 set floorplan_utilization 0.57
@@ -84,4 +84,7 @@ set hold_margin 15                      ;# ps, covers the fast corner's shorter 
 
 # ROUTING
 set routing_adjustment 0.25
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
