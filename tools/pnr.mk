@@ -10,7 +10,8 @@ PNR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 
-PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR_DIR)
+PNR_SHIFT_SDC ?= constraints/shift.sdc
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) RESULTS_DIR=$(PNR_DIR)
 
 # laypnr ends with 1 on a script error; its log is kept and its tail shown.
 define pnr_stage
@@ -27,11 +28,11 @@ images: $(PNR_DIR)/placed.png
 
 # Both stages leave scan_en and test_mode free, so that shift paths are timed.
 $(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha
-	$(call pnr_stage,floorplan,TEST_INPUTS_FREE=1)
+	$(call pnr_stage,floorplan,)
 	grep -E 'FLW-00(12|20|28)' $(PNR_DIR)/floorplan.log
 
 $(PNR_DIR)/place.odb: $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/floorplan.odb.sha
-	$(call pnr_stage,place,TEST_INPUTS_FREE=1)
+	$(call pnr_stage,place,)
 	grep -E '^worst slack|^tns|FLW-0055' $(PNR_DIR)/place.log
 
 $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.odb
@@ -75,12 +76,12 @@ route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/cts.odb: $(call stamp,cts,flow/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/place.odb.sha
-	$(call pnr_stage,cts,TEST_INPUTS_FREE=1)
+$(PNR_DIR)/cts.odb: $(call stamp,cts,flow/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)) $(PNR_DIR)/place.odb.sha
+	$(call pnr_stage,cts,)
 	grep -E '^worst slack|^tns' $(PNR_DIR)/cts.log | tail -n 3
 
 $(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/cts.odb.sha
-	$(call pnr_stage,route,TEST_INPUTS_FREE=1)
+	$(call pnr_stage,route,)
 	grep -E '^worst slack|^tns|DRT-|GRT-0' $(PNR_DIR)/route.log | tail -n 12
 
 $(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha

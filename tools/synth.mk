@@ -15,6 +15,7 @@ SYNTH_EFFORT ?= high
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_CLOCK_GATE_BITS ?= 16
 SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SETUP_RESERVE ?= 60
 
 empty :=
 space := $(empty) $(empty)
@@ -31,7 +32,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
 	$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_256x34.lib
 
-SYNTH_SETTINGS := BANKS=$(BANKS) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATING=$(SYNTH_CLOCK_GATING):$(SYNTH_CLOCK_GATE_BITS)
+SYNTH_SETTINGS := BANKS=$(BANKS) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATING=$(SYNTH_CLOCK_GATING):$(SYNTH_CLOCK_GATE_BITS) RESERVE=$(SYNTH_SETUP_RESERVE)
 
 .PHONY: synth equiv FORCE
 
@@ -42,10 +43,10 @@ $(SYNTH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_DIR)/oldmeldrum_ack.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings
+$(SYNTH_DIR)/oldmeldrum_ack.v: $(call stamp,synth,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)) $(SYNTH_DIR)/settings
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_SETUP_RESERVE=$(SYNTH_SETUP_RESERVE) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(BANKS) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true

@@ -49,6 +49,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # port delays by the depth of a clock tree. A zero latency turns that part of the estimate off.
 set_clock_latency 0 [all_clocks]
 
+# Layout loses setup slack to wires, scan flops and clock skew, so synthesis
+# aims that much inside the functional setup budget.
+set setup_reserve $::env(SYNTH_SETUP_RESERVE)
+set_clock_uncertainty -setup [expr {24 + $setup_reserve}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {30 + $setup_reserve}] [get_clocks coh_clk]
+
 # SYNTHESIS
 file mkdir $out
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
