@@ -11,8 +11,8 @@ SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_256x34.v
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all help lint bench synth equiv floorplan place ir_estimate check_floorplan \
-        images early signoff-quick ci signoff views clean
+.PHONY: all help bench synth equiv floorplan place cts route final gds ir_estimate check_floorplan \
+        images early signoff-ci signoff-quick signoff flow-slack flow-slack-fault vt-share vt-share-fault test ci clean
 
 all: place
 
@@ -46,14 +46,43 @@ include tools/synth.mk
 include tools/pnr.mk
 
 # SIGN-OFF
+SIGNOFF_JOBS ?= 8
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+
 early: $(BUILD)/pnr/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick -j $(SIGNOFF_JOBS)
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS
+flow-slack: $(BUILD)/pnr/place.odb
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/place.log --stage place --setup-only
+	if [ -f $(BUILD)/pnr/cts.log ]; then python3 scripts/check_stage_slack.py $(BUILD)/pnr/cts.log --stage cts; fi
+
+# The slack check must reject a log whose last setup slack is negative.
+flow-slack-fault:
+	if python3 scripts/check_stage_slack.py tests/cases/stage_log_negative.log --stage place --setup-only; then \
+		echo "the slack check passed a negative slack"; exit 1; fi
+
+vt-share: $(BUILD)/pnr/cts.odb
+	python3 scripts/vt_share.py $(BUILD)/pnr/cts.def
+
+# Two of the three logic cells in this case are SLVT, over the limit.
+vt-share-fault:
+	if python3 scripts/vt_share.py tests/cases/slvt_heavy.def; then \
+		echo "the threshold check passed an SLVT-heavy netlist"; exit 1; fi
+
+# CI
+CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults flow-slack flow-slack-fault early
+
+test:
+	scripts/run_checks.sh $(CI_TARGETS)
 
 ci:
 	bash .ci/run
