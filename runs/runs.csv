@@ -3,3 +3,9 @@ synth,banks8,0200052,0.025,0.000,,,,12297,81912,"chosen; RVT LVT SLVT; inferred 
 synth,banks4,0200052,0.005,0.000,,,,7032,45101,"BANKS 4; same settings; SLVT 6.8%; ideal clocks, no wires; RTL working tree"
 synth,banks8_no_gating,0200052,-0.011,-0.039,,,,12683,86454,"BANKS 8 without inferred clock gates; ideal clocks, no wires; RTL working tree"
 synth,banks8_rvt_lvt,0200052,-0.031,-0.486,,,,12589,84001,"BANKS 8 without SLVT; ideal clocks, no wires; RTL working tree"
+place,first_full,ef1a71f,-0.058,-0.352,,,,15728,93663,"placed, before repair; worst path ACK queue head to the arbiter's quad register"
+place,repaired,ef1a71f,0.023,0.000,,,,,,"placed after setup repair"
+cts,first_full,ef1a71f,0.020,0.000,0.015,,,,,"core_clk tree skew 22 ps by the builder; shift hold repaired"
+route,first_full,ef1a71f,0.021,0.000,0.017,18,0,,,"global-route estimate; 18 gcell edges over adjusted capacity with free tracks; detailed route 0 violations"
+final,first_full_ss,ef1a71f,0.024,0.000,0.017,,0,,,"SS, extracted, functional mode"
+final,first_full_ff,ef1a71f,0.187,0.000,0.001,,0,,,"FF, extracted, functional mode; hold 1 ps"

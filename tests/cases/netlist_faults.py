@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Writes a copy of the final netlist with one fault, which the scan or four-state run must reject."""
+
+import argparse
+import re
+from pathlib import Path
+
+CASES = {
+    # The middle flop of chain 5 takes the scan input of the flop before it,
+    # so that the chain loses one stage.
+    "scan_skip": "chain  5 FAIL",
+    # The first stage of the core reset synchronizer loses its D pin, so the
+    # core domain never leaves X.
+    "reset_open": "rx_ready or ack_valid unknown",
+}
+CONNECTION = r"\.{pin}\(\s*(\\\S+\s|[^()]*?)\s*\)"
+
+
+def escaped(name):
+    return "\\" + name + " " if re.search(r"[^\w$]", name) else name + " "
+
+
+def pin_span(text, instance, pin):
+    start = text.find(escaped(instance))
+    if start < 0:
+        raise SystemExit(f"no instance {instance} in the netlist")
+    end = text.index(";", start)
+    match = re.search(CONNECTION.format(pin=pin), text[start:end])
+    if not match:
+        raise SystemExit(f"{instance} has no {pin} connection")
+    return start + match.start(1), start + match.end(1), match.group(1)
+
+
+def chain_flops(chains, index):
+    flops = []
+    inside = False
+    for line in Path(chains).read_text().splitlines():
+        if line.startswith("chain "):
+            inside = line.split()[1] == str(index)
+        elif inside:
+            flops.append(line.strip().replace("\\", ""))
+    if not flops:
+        raise SystemExit(f"no chain {index} in {chains}")
+    return flops
+
+
+def skip_scan_stage(text, chains):
+    flops = chain_flops(chains, 5)
+    position = len(flops) // 2
+    start, end, _ = pin_span(text, flops[position], "SI")
+    _, _, upstream = pin_span(text, flops[position - 1], "SI")
+    return text[:start] + upstream + text[end:]
+
+
+def open_reset_synchronizer(text):
+    start, end, _ = pin_span(text, "u_core_rst_sync.meta$_DFF_P_", "D")
+    return text[:start] + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", choices=sorted(CASES))
+    parser.add_argument("netlist", help="a netlist that passes both runs")
+    parser.add_argument("output")
+    parser.add_argument("--chains", help="chain list, for scan_skip")
+    arguments = parser.parse_args()
+    text = Path(arguments.netlist).read_text()
+    if arguments.case == "scan_skip":
+        if not arguments.chains:
+            raise SystemExit("scan_skip needs --chains")
+        changed = skip_scan_stage(text, arguments.chains)
+    else:
+        changed = open_reset_synchronizer(text)
+    if changed == text:
+        raise SystemExit(f"case {arguments.case} changed nothing in {arguments.netlist}")
+    Path(arguments.output).write_text(changed)
+    print(CASES[arguments.case])
+
+
+if __name__ == "__main__":
+    main()
