@@ -44,6 +44,7 @@ BENCH_STAMP := $(call stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS))
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/dft.mk
 
 # SIGN-OFF
 SIGNOFF_JOBS ?= 8
