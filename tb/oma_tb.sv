@@ -184,6 +184,10 @@ module oma_tb;
     return d;
   endfunction
 
+  function automatic int connection(int index, int bank);
+    return index * banks + bank;
+  endfunction
+
   function automatic logic [127:0] register_descriptor(logic [3:0] op, int addr, logic [31:0] value);
     logic [127:0] d;
     d = '0;
@@ -696,6 +700,107 @@ module oma_tb;
     probe(conn);
     probe(alias_conn);
     wait_drained();
+
+    busy_banks();
+  endtask
+
+  // BUSY BANKS
+  // Two connections of one bank in turn, each update writing its deadline row (a small
+  // segment arms the delayed ACK and a full-sized one sends it). Each update finds its row
+  // still held by the one four cycles earlier, so it reads no deadline and the sweep keeps
+  // its free cycles. The bank must then issue every other cycle.
+  task automatic row_stream(int conn_a, int conn_b, int events);
+    int conn;
+    for (int i = 0; i < events; i++) begin
+      conn = (i % 2 == 0) ? conn_a : conn_b;
+      if (i % 4 < 2) send_relative(conn, 0, 100 + below(400), 1);
+      else send_relative(conn, 0, model.mss, 1);
+    end
+  endtask
+
+  task automatic busy_banks();
+    int              first;
+    int              other;
+    int              line;
+    int              lines;
+    longint unsigned lines_before;
+    longint unsigned delayed_before;
+    longint unsigned start;
+
+    // armed upper halves of every 16th deadline row, none of them due in this run
+    for (int b = 0; b < banks; b++)
+      for (int k = 0; k < 16; k++) open_connection(connection(259 + 16 * k, b), rnd(), 0, 0);
+    wait_drained();
+    for (int b = 0; b < banks; b++)
+      for (int k = 0; k < 16; k++) send_relative(connection(259 + 16 * k, b), 0, 100, 1);
+    wait_drained();
+
+    // two connections in turn, one bank at a time
+    for (int b = 0; b < banks; b++) begin
+      first = connection(40, b);
+      other = connection(41, b);
+      open_connection(first, rnd(), 9, 0);
+      open_connection(other, rnd(), 9, 0);
+      wait_drained();
+      interval_max = 0;
+      interval_events = 0;
+      measure_interval = 1'b1;
+      row_stream(first, other, 200);
+      while (rx_queue.size() != 0 || rx_valid) @(negedge core_clk);
+      measure_interval = 1'b0;
+      if (interval_max > 2) fail($sformatf("bank %0d, two connections in turn: interval %0d cycles", b, interval_max));
+      wait_drained();
+    end
+
+    // Lines of closed connections keep coming while one bank is kept full of receive events.
+    // Receive and snoop events issue in turn, so that bank still takes a pointer every other
+    // update and the lines keep flowing.
+    line = 130;
+    for (int b = 0; b < banks; b++) begin
+      first = connection(42, b);
+      open_connection(first, rnd(), 9, 0);
+      wait_drained();
+      lines_before = agent.lines_sent;
+      for (int i = 0; i < 400; i++) begin
+        if (rx_queue.size() < 4) probe(first);
+        if (agent.pending.size() < 4) begin
+          agent.mark(line);
+          line = (line == 199) ? 130 : line + 1;
+        end
+        @(negedge core_clk);
+      end
+      lines = int'(agent.lines_sent - lines_before);
+      $display("busy bank %0d: %0d lines in 400 cycles", b, lines);
+      if (lines < 400 / 8) fail($sformatf("bank %0d busy with receive events: %0d lines in 400 cycles", b, lines));
+      wait_drained();
+    end
+
+    // A delayed ACK falls due while another connection keeps its bank full. Timer events issue
+    // first, so it must still leave within its window. Each bank's entry sits eight rows after
+    // the last one, to keep the wait short when the banks sweep in step.
+    register_write(REG_DACK_TIMEOUT, 0);
+    for (int b = 0; b < banks; b++) begin
+      open_connection(connection(64 + 8 * b, b), rnd(), 0, 0);
+      open_connection(connection(66 + 8 * b, b), rnd(), 0, 0);
+    end
+    wait_drained();
+    for (int b = 0; b < banks; b++) begin
+      first = connection(64 + 8 * b, b);
+      other = connection(66 + 8 * b, b);
+      delayed_before = model.delayed_acks;
+      send_relative(first, 0, 100, 1);
+      start = cycle;
+      while (model.delayed_acks == delayed_before && cycle < start + model.tick_cycles() + 512) begin
+        if (rx_queue.size() < 4) probe(other);
+        @(negedge core_clk);
+      end
+      if (model.delayed_acks == delayed_before)
+        fail($sformatf("bank %0d busy: no delayed ACK for connection %0d within a tick", b, first));
+    end
+    wait_drained();
+    register_write(REG_DACK_TIMEOUT, DACK_TIMEOUT_RESET);
+    wait_drained();
+    probe_all();
   endtask
 
   // SUSTAINED LOAD
@@ -843,6 +948,16 @@ module oma_tb;
   endtask
 
   // CONFIGURATION
+  // Both halves of one deadline row in every bank, armed in the same tick so that they fall
+  // due together. Three rows are armed about 1,000 cycles apart, so that at least one pair is
+  // armed well before its sweep visit, where a half sent a tick late falls outside its window.
+  task automatic arm_row(int index);
+    for (int b = 0; b < banks; b++) begin
+      send_relative(connection(index, b), 0, 200, 1);
+      send_relative(connection(index + 256, b), 0, 200, 1);
+    end
+  endtask
+
   task automatic test_config();
     int first;
     int conn;
@@ -914,9 +1029,15 @@ module oma_tb;
     wait_drained();
     for (int i = 0; i < 8; i++) open_connection(16 + i, 32'h1600_0000 + i, 0, 0);
     open_connection(19 + 256 * banks, 32'h1900_0000, 0, 0);
+    for (int m = 0; m < 3; m++)
+      for (int b = 0; b < banks; b++) begin
+        open_connection(connection(180 + 4 * m, b), rnd(), 0, 0);
+        open_connection(connection(436 + 4 * m, b), rnd(), 0, 0);
+      end
     wait_drained();
     for (int i = 0; i < 8; i++) send_relative(16 + i, 0, 1460, 1);
     send_relative(19 + 256 * banks, 0, 200, 1);
+    arm_row(180);
     wait_drained();
     // stale entry after a window update
     agent.write_pointer(17, model.eager[17].rcv_nxt);
@@ -929,9 +1050,11 @@ module oma_tb;
     // second small segment keeps the deadline
     cycles(1000);
     send_relative(21, 0, 500, 9);
+    arm_row(184);
     wait_drained();
     cycles(1000);
     send_relative(18, 0, 300, 1);
+    arm_row(188);
     wait_drained();
     timer_start = cycle;
     while (cycle < timer_start + 3 * 4096 + 2 * 64 + 200) begin
@@ -942,6 +1065,11 @@ module oma_tb;
     for (int i = 16; i < 24; i++)
       if (model.armed(i)) fail($sformatf("connection %0d still owes a delayed ACK", i));
     if (model.armed(19 + 256 * banks)) fail("shared deadline row: delayed ACK lost");
+    for (int m = 0; m < 3; m++)
+      for (int b = 0; b < banks; b++)
+        for (int half = 0; half < 2; half++)
+          if (model.armed(connection(180 + 4 * m + 256 * half, b)))
+            fail($sformatf("row %0d of bank %0d: delayed ACK of half %0d lost", 180 + 4 * m, b, half));
     register_write(REG_DACK_TIMEOUT, 12000);
     wait_drained();
   endtask
@@ -1041,6 +1169,39 @@ module oma_tb;
     wait_drained();
     expect_state(c, 32'd4000, 22'd2144);
     register_write(REG_MSS, 1460);
+
+    // zero-length segments at the right edge of a window that is not a multiple of 4 KiB
+    for (int b = 0; b < banks; b++) begin
+      c = connection(40, b);
+      open_connection(c, 32'h0100_0000 * b + 32'd77, 0, 0);
+      send_relative(c, 0, 1000 + 10 * b, 1);
+      send_relative(c, 0, 0, 1, 1'b1);
+      send_relative(c, -1, 0, 1, 1'b1);
+    end
+    wait_drained();
+    for (int b = 0; b < banks; b++)
+      expect_state(connection(40, b), 32'h0100_0000 * b + 32'd1077 + 10 * b, 22'd3096 - 10 * b);
+
+    // Consumed moves more than 2^31 ahead in two steps, so rcv_nxt - consumed reads as more
+    // than the buffer. There is no free space, and the window stays where it was.
+    for (int b = 0; b < banks; b++) open_connection(connection(41, b), 32'h2000_0000 * b + 32'd5, 0, 0);
+    wait_drained();
+    for (int b = 0; b < banks; b++) begin
+      c = connection(41, b);
+      agent.write_pointer(c, model.eager[c].consumed + 32'h7FFF_FFFF);
+    end
+    wait_drained();
+    for (int b = 0; b < banks; b++) begin
+      c = connection(41, b);
+      agent.write_pointer(c, model.eager[c].rcv_nxt - 32'd5000);
+    end
+    wait_drained();
+    for (int b = 0; b < banks; b++) begin
+      c = connection(41, b);
+      expect_state(c, 32'h2000_0000 * b + 32'd5, 22'd4096);
+      probe(c);
+    end
+    wait_drained();
 
     // closed connections and other operations
     c = 14;
@@ -1216,8 +1377,8 @@ module oma_tb;
     int    limit;
     if (!$value$plusargs("test=%s", name)) name = "latency";
     case (name)
-      "latency", "same_connection", "idle", "window": limit = 20000;
-      "virus":                                         limit = 30000;
+      "latency", "idle", "window":                    limit = 20000;
+      "same_connection", "virus":                      limit = 30000;
       "sustained", "config":                           limit = 40000;
       "random":                                        limit = 60000;
       default:                                         limit = 120000;
