@@ -6,7 +6,7 @@ set results_dir $::env(RESULTS_DIR)
 
 # READ ROUTED DESIGN
 source $flow_dir/libraries.tcl
-read_db $results_dir/route.odb
+read_db $results_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl

@@ -21,6 +21,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that the outside sees one
+# known load and drive.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 # The functional constraints can hold scan_en by case analysis, and repair then
 # leaves its net of 21,000 loads unbuffered unless -case_ports is given.

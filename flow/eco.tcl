@@ -1,0 +1,34 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+
+# READ ROUTED DESIGN
+source $flow_dir/libraries.tcl
+read_db $results_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR ON EXTRACTED WIRES
+# Extraction shows slews and hold that the global-route estimate missed. Each
+# round repairs, routes the changed nets again and extracts anew.
+remove_fillers
+repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
+  -setup_margin $setup_margin -hold_margin $hold_margin
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SAVE
+write_db $results_dir/eco.odb
+write_def $results_dir/eco.def

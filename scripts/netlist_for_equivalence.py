@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Copy of a routed netlist for the equivalence check: physical-only cells
+dropped and the scan outputs turned into inner wires, since the RTL's scan
+outputs are tied low and stitching changes them."""
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+physical = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(")
+
+text = open(source).read()
+header_end = text.index(");")
+header = text[:header_end]
+if "scan_out" not in header:
+    sys.exit("error: no scan_out port in the netlist header")
+header = re.sub(r"\n\s*scan_out,", "", header)
+header = re.sub(r",\s*\n\s*scan_out\s*$", "", header)
+body = text[header_end:]
+body, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out;", "wire [15:0] scan_out;", body, count=1)
+if count != 1:
+    sys.exit("error: no 'output [15:0] scan_out;' declaration")
+
+kept = []
+skipping = False
+dropped = 0
+for line in body.splitlines(keepends=True):
+    if not skipping and physical.match(line):
+        skipping = True
+        dropped += 1
+    if skipping:
+        if line.rstrip().endswith(");"):
+            skipping = False
+        continue
+    kept.append(line)
+open(target, "w").write(header + "".join(kept))
+print(f"dropped {dropped} physical cells; scan_out made an inner wire")
