@@ -20,7 +20,7 @@ define pnr_stage
 		|| { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts route final gds ir_estimate check_floorplan check_floorplan_faults images
+.PHONY: floorplan place cts route eco final gds views ir_estimate check_floorplan check_floorplan_faults images
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
@@ -84,10 +84,32 @@ $(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SD
 	$(call pnr_stage,route,)
 	grep -E '^worst slack|^tns|DRT-|GRT-0' $(PNR_DIR)/route.log | tail -n 12
 
-$(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha
+eco: $(PNR_DIR)/eco.odb
+
+$(PNR_DIR)/eco.odb: $(call stamp,eco,flow/eco.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha
+	$(call pnr_stage,eco,)
+	grep -E '^worst slack|^tns' $(PNR_DIR)/eco.log | tail -n 3
+
+$(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/eco.odb.sha
 	$(call pnr_stage,final,)
 
 # The stream-out merges the cells' layouts with KLayout; the SRAMs have none.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def2gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def GDS=$@ klayout -zz -r scripts/def2gds.py \
 		> $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The views' constraints leave out the input driving cells, which a timing
+# model would otherwise count into every arc.
+VIEW_DIR ?= $(BUILD)/views
+
+views: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEW_DIR)/view_constraints.sdc
+	for corner in SS TT FF; do \
+		$(PNR_ENV) CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC_FILE=$(VIEW_DIR)/view_constraints.sdc \
+			laypnr -exit flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEW_DIR)/timing_model_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/final.gds $(PNR_DIR)/oldmeldrum_ack.lef $(PNR_DIR)/final.v $(PNR_DIR)/final_ss.spef $(PNR_DIR)/final.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)

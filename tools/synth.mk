@@ -62,10 +62,10 @@ EQUIV_WALL_S ?= 3600
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top oldmeldrum_ack $(addprefix --lib ,$(SYNTH_LIBS)) -G BANKS=$(BANKS) --ignore-assertions \
+	gatesyn ref --top oldmeldrum_ack $(addprefix --lib ,$(SYNTH_LIBS)) -G BANKS=$(BANKS) --ignore-assertions $(EQUIV_REF_FLAGS) \
 		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_ROUTED),python3 scripts/netlist_for_equivalence.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v,cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/$(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -87,3 +87,10 @@ equiv: $(EQUIV_NETLIST)
 	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
+
+# The routed netlist has scan chains stitched to scan_out, which the RTL ties
+# low, so both sides leave those outputs out and scan_en is held at 0.
+.PHONY: equiv-final
+equiv-final: $(BUILD)/pnr/final.def
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(SYNTH_DIR)/equiv_final EQUIV_NETLIST=$(BUILD)/pnr/final.v \
+		EQUIV_ROUTED=1 EQUIV_REF_FLAGS='--remove-port scan_out'
