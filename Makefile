@@ -12,7 +12,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
 .PHONY: all help bench synth equiv floorplan place cts route final gds ir_estimate check_floorplan \
-        images early signoff-ci signoff-quick signoff flow-slack flow-slack-fault vt-share vt-share-fault test ci clean
+        images early signoff-ci signoff-quick signoff flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault test ci clean
 
 all: place
 
@@ -45,34 +45,49 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/dft.mk
+include tools/power.mk
 
 # SIGN-OFF
 SIGNOFF_JOBS ?= 8
 
-signoff-ci:
+signoff-ci: sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 
-early: $(BUILD)/pnr/place.def
+early: $(BUILD)/pnr/place.def sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-signoff-quick:
+signoff-quick: sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick -j $(SIGNOFF_JOBS)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole sign-off on the routed design, then the project's own checks of
+# the targets that the command does not measure.
+SIGNOFF_OWN := scan-sim four-state vt-share skew-report power-report utilization
+
+signoff: sram-power-views gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
+	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; exit $$status
 
 # OWN CHECKS
-flow-slack: $(BUILD)/pnr/place.odb
+flow-slack: $(BUILD)/pnr/final.def
 	python3 scripts/check_stage_slack.py $(BUILD)/pnr/place.log --stage place --setup-only
-	if [ -f $(BUILD)/pnr/cts.log ]; then python3 scripts/check_stage_slack.py $(BUILD)/pnr/cts.log --stage cts; fi
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/cts.log --stage cts
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/route.log --stage route
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/eco.log --stage eco
 
 # The slack check must reject a log whose last setup slack is negative.
 flow-slack-fault:
 	if python3 scripts/check_stage_slack.py tests/cases/stage_log_negative.log --stage place --setup-only; then \
 		echo "the slack check passed a negative slack"; exit 1; fi
 
-vt-share: $(BUILD)/pnr/cts.odb
-	python3 scripts/vt_share.py $(BUILD)/pnr/cts.def
+router-drc: $(BUILD)/pnr/final.def
+	python3 scripts/check_router_drc.py $(BUILD)/pnr/route.log $(BUILD)/pnr/eco.log
+
+router-drc-fault:
+	if python3 scripts/check_router_drc.py tests/cases/route_log_violations.log; then \
+		echo "the router check passed a route with violations"; exit 1; fi
+
+vt-share: $(BUILD)/pnr/final.def
+	python3 scripts/vt_share.py $(BUILD)/pnr/final.def
 
 # Two of the three logic cells in this case are SLVT, over the limit.
 vt-share-fault:
@@ -80,7 +95,10 @@ vt-share-fault:
 		echo "the threshold check passed an SLVT-heavy netlist"; exit 1; fi
 
 # CI
-CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults flow-slack flow-slack-fault early
+CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults early final \
+              flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
+              equiv-final scan-sim scan-sim-fault four-state four-state-fault \
+              skew-report skew-report-fault utilization utilization-fault sram-power-views-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)
