@@ -81,14 +81,59 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# BUMP METAL
-# A pad is a pin shape only. Each gets a square of M9 on its own net, so that
-# the port is drawn metal and the straps under it join it.
+# BUMP PINS ON THE STRAPS
+# A pad square of drawn M9 would break the layer's 2 um width limit, and the
+# grid cuts every M9 strap short of each pad. So the pad's own rail's straps
+# are drawn on across it, and the pad's pin becomes the pieces of those
+# straps that lie inside the square: drawn metal under every pin shape,
+# spread over the whole pad.
 foreach term [list $power_term $ground_term] {
-  set bump_wire [odb::dbSWire_create [$term getNet] ROUTED]
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      odb::dbSBox_create $bump_wire $bump_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+  set net [$term getNet]
+  set strap_boxes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] == $bump_layer} {
+        lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
+  }
+  set bump_wire [odb::dbSWire_create $net ROUTED]
+  foreach pad [$term getBPins] {
+    set square [lindex [$pad getBoxes] 0]
+    set pad_xl [$square xMin]
+    set pad_yl [$square yMin]
+    set pad_xh [$square xMax]
+    set pad_yh [$square yMax]
+    set columns [dict create]
+    foreach strap $strap_boxes {
+      lassign $strap xl yl xh yh
+      if {$xh <= $pad_xl || $xl >= $pad_xh} {
+        continue
+      }
+      set column [list $xl $xh]
+      if {![dict exists $columns $column]} {
+        dict set columns $column [list $pad_yl $pad_yh]
+      }
+      lassign [dict get $columns $column] low high
+      if {$yh <= $pad_yl && ($low == $pad_yl || $yh > $low)} {
+        set low $yh
+      }
+      if {$yl >= $pad_yh && ($high == $pad_yh || $yl < $high)} {
+        set high $yl
+      }
+      dict set columns $column [list $low $high]
+    }
+    if {[dict size $columns] == 0} {
+      utl::error FLW 41 "No [$net getName] strap runs through the pad at ([expr {$pad_xl / $dbu}], [expr {$pad_yl / $dbu}])."
+    }
+    dict for {column span} $columns {
+      lassign $column xl xh
+      lassign $span low high
+      odb::dbSBox_create $bump_wire $bump_layer $xl $low $xh $high STRIPE
+      set pin [odb::dbBPin_create $term]
+      odb::dbBox_create $pin $bump_layer [expr {max($xl, $pad_xl)}] $pad_yl [expr {min($xh, $pad_xh)}] $pad_yh
+      $pin setPlacementStatus FIRM
+    }
+    odb::dbBPin_destroy $pad
   }
 }
