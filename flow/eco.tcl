@@ -5,8 +5,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 
 # READ ROUTED DESIGN
+# The ECO runs once at the slow corner for setup, slew and hold, and once at
+# the fast corner for hold, each session with one corner's libraries.
+set corner $::env(ECO_CORNER)
 source $flow_dir/libraries.tcl
-read_db $results_dir/route.odb
+read_db $results_dir/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -18,7 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # round repairs, routes the changed nets again and extracts anew.
 remove_fillers
 repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -setup_margin $setup_margin -hold_margin $hold_margin
+  -setup_margin $setup_margin -hold_margin [dict get $eco_hold_margin $corner]
 
 # FILL
 filler_placement $filler_cells
@@ -30,5 +33,5 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SAVE
-write_db $results_dir/eco.odb
-write_def $results_dir/eco.def
+write_db $results_dir/$::env(ECO_OUTPUT).odb
+write_def $results_dir/$::env(ECO_OUTPUT).def

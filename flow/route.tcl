@@ -23,6 +23,13 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+
+# The scan enable is constant in both modes, so repair passes over its tree,
+# yet its slew is still judged. Its case analysis is lifted for one repair of
+# slew and capacitance alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
