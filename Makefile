@@ -72,7 +72,8 @@ flow-slack: $(BUILD)/pnr/final.def
 	python3 scripts/check_stage_slack.py $(BUILD)/pnr/place.log --stage place --setup-only
 	python3 scripts/check_stage_slack.py $(BUILD)/pnr/cts.log --stage cts
 	python3 scripts/check_stage_slack.py $(BUILD)/pnr/route.log --stage route
-	python3 scripts/check_stage_slack.py $(BUILD)/pnr/eco.log --stage eco
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/eco_slow.log --stage eco_slow
+	python3 scripts/check_stage_slack.py $(BUILD)/pnr/eco.log --stage eco_fast
 
 # The slack check must reject a log whose last setup slack is negative.
 flow-slack-fault:
@@ -80,7 +81,7 @@ flow-slack-fault:
 		echo "the slack check passed a negative slack"; exit 1; fi
 
 router-drc: $(BUILD)/pnr/final.def
-	python3 scripts/check_router_drc.py $(BUILD)/pnr/route.log $(BUILD)/pnr/eco.log
+	python3 scripts/check_router_drc.py $(BUILD)/pnr/route.log $(BUILD)/pnr/eco_slow.log $(BUILD)/pnr/eco.log
 
 router-drc-fault:
 	if python3 scripts/check_router_drc.py tests/cases/route_log_violations.log; then \

@@ -5,7 +5,8 @@ The plan was reviewed once before design work, from the requirements and
 the plan alone, by working concrete cases through it. Findings 1 to 9 come
 from that review, and each was fixed in the plan before the specification
 was written. Findings 10 and 11 were found afterwards, while the
-specification was derived, and have not been through a review.
+specification was derived, and 12 and 13 in the first layout and sign-off
+runs. None of these four has been through a review.
 
 The last column names the testbench run (``+test=NAME``) or the flow check
 that covers each finding.
@@ -142,3 +143,22 @@ that covers each finding.
        its domain.
      - ``+test=reset_core`` (from a random start state), bench runs on the
        netlists from random starts
+   * - 12
+     - Each bump was drawn as a 20 um square of M9, as the grid plan asks.
+       The kit's rules limit M9 to 2 um of width, and sign-off's DRC found
+       19 such squares in the deck's sample of windows.
+     - high
+     - The grid cuts every M9 strap short of each pad. The pad's own rail's
+       straps are now drawn on across the pad, and the pad's pin shapes are
+       those strap pieces, so each bump still feeds the grid over its whole
+       area.
+     - sign-off ``drc`` and ``ir``; router check of drawn ports in CI
+   * - 13
+     - The SRAM clock pins hang on the register tree as ordinary sinks, so
+       their clock arrives within about 8 ps of the registers' mean instead
+       of the planned 30 ps early at FF.
+     - low
+     - None yet. Hold into the SRAMs is met at FF without the advance
+       (sign-off ``slack``), so no delay cells were needed; the advance
+       stays open in the pending list.
+     - ``make skew-report`` (SRAM advance at SS and FF)

@@ -9,3 +9,4 @@ cts,first_full,ef1a71f,0.020,0.000,0.015,,,,,"core_clk tree skew 22 ps by the bu
 route,first_full,ef1a71f,0.021,0.000,0.017,18,0,,,"global-route estimate; 18 gcell edges over adjusted capacity with free tracks; detailed route 0 violations"
 final,first_full_ss,ef1a71f,0.024,0.000,0.017,,0,,,"SS, extracted, functional mode"
 final,first_full_ff,ef1a71f,0.187,0.000,0.001,,0,,,"FF, extracted, functional mode; hold 1 ps"
+eco,second,68f70a1,0.026,0.000,0.018,,0,,,"ECO on extracted wires; 0 router violations after the ECO"

@@ -9,7 +9,7 @@ parser.add_argument("logs", nargs="+")
 parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args()
 
-key = "oldmeldrum_ack:flow:router_drc"
+key = "flow_router_drc"
 listed = False
 try:
     listed = any(line.split()[:1] == [key] for line in open(arguments.pending))

@@ -36,7 +36,7 @@ failed = False
 for kind, name in (("max", "setup"), ("min", "hold")):
     if kind not in slack:
         continue
-    key = f"oldmeldrum_ack:flow:{arguments.stage}_{name}"
+    key = f"flow_slack_{arguments.stage}_{name}"
     value = slack[kind]
     if value < 0 and key not in listed:
         print(f"MISS: {arguments.stage} {name} slack {value} ps, and {key} is not listed in {arguments.pending}")

@@ -2,10 +2,13 @@ include = "signoff/oldmeldrum_ack.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/pnr"                   # another layout folder by -D layout=...
+
 [files]
 synth = "build/synth/oldmeldrum_ack.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,44 @@
+First sign-off runs
+===================
+
+We ran the whole sign-off (``signoff run signoff/oldmeldrum_ack.toml``) on
+the first full layout (run ``full1``, the database of the first layout
+record). It was stopped after 48 minutes, once every check but the timing
+constraint checks (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
+had reported. Those four had passed in the early run on the placed design.
+
+What failed
+-----------
+
+::
+
+   FAIL  structure    fail unread_input: 280 unread inputs not listed ...
+   FAIL  crossings    fail unlisted/func: 2133 crossings with no [[crossing]] entry
+   FAIL  electrical   fail slew/func/SS: 10 pins over; worst rebuffer1112/A 0.3632 ns (at most 0.32)
+                      fail port_buffers: 63 ports meet logic with no buffer or pad between
+   FAIL  drc          fail rule/M9.W.5: 19 of 'Max. width of M9 : 2000nm'
+
+Everything else passed, among it ``slack`` (36 items, both modes, all
+corners), ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``routing``, ``power``,
+``ir`` and ``mutants``. The fast-corner hold slack was only 0.9 ps.
+
+Causes and fixes
+----------------
+
+- The 280 unread inputs are the reserved receive bits 23:0 and the upper
+  half of every 8-byte slot of a snooped line. The interface specification
+  says these are not read, so they are listed under ``[[allow]]`` with that
+  reason.
+- The crossings are the two reset synchronizers, the Gray pointers and
+  live flags of the snoop FIFO, and the FIFO words. Each is listed with its
+  scheme.
+- The slew misses came from repair buffers whose loads grew at extraction.
+  A scripted ECO stage on the routed database now repairs slew and hold on
+  extracted wires and reroutes the nets that it touched.
+- The placement stage now puts a buffer on every port.
+- The bump pads were 20 um squares of drawn M9, over the layer's 2 um
+  width limit. They are now the pad's own rail's M9 straps carried across
+  the pad, with the pin shapes on those pieces.
+
+The second run (``full2``) ran on the layout with these changes. Its results
+are in the runs table and the README.
