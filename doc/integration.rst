@@ -124,8 +124,11 @@ Supply and IR drop
 
 Supply enters only through bumps on a 50 um checkerboard over the whole
 block, centred at (25 + 50i, 25 + 50j) um from the block's origin, VDD where
-i + j is even. Each bump lands on a 20 um square M9 pin shape of the block
-(24 in all, 12 of each rail).
+i + j is even. Each bump lands on a 20 um square pad of the block (24 in
+all, 12 of each rail). Inside the pad the M9 metal is the pad's own rail's
+straps, 1.6 um wide, because the kit limits M9 to 2 um of width; the pin
+shapes are those strap pieces, and no strap of the other rail crosses the
+pad.
 
 The first instance fixes the block's place on the chip's bump grid. A second
 instance at an offset (x, y) from the first keeps the checkerboard only when
@@ -137,7 +140,9 @@ measured from its M9 pin shapes to its cells, with each bump as an ideal
 source. The chip's own drop from the supply to the bumps adds to the block's,
 so the chip's own part must fit in its total limit less the block's 3%.
 The block's virus power and the assumptions behind it are stated in its IR
-report.
+report. Sign-off run ``full3`` measured 1.16% per rail at virus power, which
+is 1.4% at 1.2 times that power, so the block uses about half of its own
+allowance.
 
 Scan
 ----

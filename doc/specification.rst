@@ -541,7 +541,9 @@ four rows, 12 VDD and 12 VSS bumps. The east 45 um and the north 39 um lie
 beyond the last bump column and row, so the east strip with the output
 register is a likely hot spot.
 
-- Each bump lands on a pad-sized M9 pin shape of the block, 20 um square.
+- Each bump lands on a 20 um square pad of the block. The kit limits M9 to
+  2 um of width, so the pad is drawn as its own rail's 1.6 um M9 straps
+  carried across it, and its pin shapes are those strap pieces.
 - M9 and M8 straps run under every bump column and row, close to solid.
 - M7, M6 and M5 form a mesh that is denser over the tile logic columns. The
   bump columns do not follow the 70 um tile pitch, so this mesh carries the

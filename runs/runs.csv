@@ -10,3 +10,6 @@ route,first_full,ef1a71f,0.021,0.000,0.017,18,0,,,"global-route estimate; 18 gce
 final,first_full_ss,ef1a71f,0.024,0.000,0.017,,0,,,"SS, extracted, functional mode"
 final,first_full_ff,ef1a71f,0.187,0.000,0.001,,0,,,"FF, extracted, functional mode; hold 1 ps"
 eco,second,68f70a1,0.026,0.000,0.018,,0,,,"ECO on extracted wires; 0 router violations after the ECO"
+eco,third_slow,b36dd52,0.039,0.000,0.017,,0,,,"ECO at SS on extracted wires; scan-enable slew repaired at global route"
+eco,third_fast,b36dd52,0.195,0.000,0.006,,0,,,"ECO hold pass at FF"
+signoff,full3,b36dd52,0.049,0.000,0.003,,0,42376,,"sign-off slack: setup +49 ps, hold +2.95 ps (FF); IR 1.16% per rail; DRC and LVS pass"

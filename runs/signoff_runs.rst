@@ -1,5 +1,5 @@
-First sign-off runs
-===================
+Sign-off runs
+=============
 
 We ran the whole sign-off (``signoff run signoff/oldmeldrum_ack.toml``) on
 the first full layout (run ``full1``, the database of the first layout
@@ -40,5 +40,26 @@ Causes and fixes
   width limit. They are now the pad's own rail's M9 straps carried across
   the pad, with the pin shapes on those pieces.
 
-The second run (``full2``) ran on the layout with these changes. Its results
-are in the runs table and the README.
+Second run
+----------
+
+Run ``full2`` on the layout with these changes passed structure,
+crossings and DRC, and found two new misses::
+
+   FAIL  electrical   fail slew/func/SS: 133 pins over; worst rebuffer350/A 0.5514 ns (at most 0.32)
+   FAIL  slack        fail hold/func/FF: -0.001756 ns (at least 0),
+                      bank_gen[7].u_bank.wb_dl[4]$_DFFE_PP_/QN to ...u_macro/wd_in[4]; 3 of 49963 endpoints miss
+
+The slew misses were all on the scan-enable tree. The enable is held
+constant by case analysis in both modes, so every repair passed over its
+nets, while the check still judges their slew. The route stage now lifts
+that case analysis for one repair of slew and capacitance. The hold misses
+were at the fast corner, which no stage repaired. The ECO stage now runs a
+second time with the fast libraries, for hold alone. ``full2`` was stopped
+once these were known, and a run of ``--only electrical,slack`` on the new
+layout passed both (setup +49 ps, hold +2.95 ps).
+
+Third run
+---------
+
+FULL3_TEXT
