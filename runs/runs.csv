@@ -12,4 +12,4 @@ final,first_full_ff,ef1a71f,0.187,0.000,0.001,,0,,,"FF, extracted, functional mo
 eco,second,68f70a1,0.026,0.000,0.018,,0,,,"ECO on extracted wires; 0 router violations after the ECO"
 eco,third_slow,b36dd52,0.039,0.000,0.017,,0,,,"ECO at SS on extracted wires; scan-enable slew repaired at global route"
 eco,third_fast,b36dd52,0.195,0.000,0.006,,0,,,"ECO hold pass at FF"
-signoff,full3,b36dd52,0.049,0.000,0.003,,0,42376,,"sign-off slack: setup +49 ps, hold +2.95 ps (FF); IR 1.16% per rail; DRC and LVS pass"
+signoff,full3,b36dd52,0.049,0.000,0.003,,0,,,"sign-off slack: setup +49 ps, hold +2.95 ps (FF); IR 1.16% per rail; DRC and LVS pass"
