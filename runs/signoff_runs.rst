@@ -62,4 +62,31 @@ layout passed both (setup +49 ps, hold +2.95 ps).
 Third run
 ---------
 
-FULL3_TEXT
+Run ``full3`` is the whole sign-off on the layout of commit ``b36dd52``,
+with ``-j 12``. These checks had reported when this record was written,
+all passing::
+
+   PASS  size, placement, design, structure, bench, grid, crossings, coverage
+   PASS  equiv, rtl, electrical, parasitics, lvs, corners, macros, gatesim
+   PASS  slack        36 of 36 items passed     (setup +49 ps, hold +2.95 ps)
+   PASS  power, ir    (1.16% drop on each rail at virus power)
+   PASS  routing, drc, mutants
+
+The checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``,
+``faults``, ``record`` and ``levels`` were still running, 33 minutes in, and
+have no result here. Of these, ``sdc``, ``constrained`` and
+``exceptions`` passed in the early run on the placed design. ``record``
+cannot pass until a run with ``--record`` has written ``runs/signoff.csv``.
+The design is therefore not signed off.
+
+================  =============  =============  =============
+check             full1          full2          full3
+================  =============  =============  =============
+structure         fail           pass           pass
+crossings         fail           pass           pass
+electrical        fail           fail           pass
+slack             pass           fail           pass
+drc               fail           pass           pass
+ir                pass           pass           pass
+clocks and SDC    not reached    not reached    still running
+================  =============  =============  =============

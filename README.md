@@ -41,9 +41,11 @@ on the kit's typical-only placeholder views, so those figures are estimates.
 
 The design is **not signed off**: no sign-off run has yet given SIGNOFF
 PASS. Run `full3` on the layout of commit `b36dd52` passed every check that
-it finished (function, logic, layout, decks and timing, among them slack in
-both modes at SS and FF, IR drop, DRC and LVS); its last results are listed
-in [runs/signoff_runs.rst](runs/signoff_runs.rst) with what is still open.
+had finished when this was written (function, logic, layout, decks and
+slack in both modes at SS and FF, IR drop, DRC and LVS). Its checks of
+clocks, constraints, exceptions, goals and the figure record had not
+finished, and have no result yet. The results and what is still open are
+in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 - RTL freeze is declared at commit `ac8aa9c`. Later RTL changes need a
   reason from a report, a review or a failing test.
