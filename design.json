@@ -55,14 +55,14 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=latency",
-   "+test=same_connection",
+   "+test=same_connection +then=reopen",
    "+test=sustained",
    "+test=virus",
    "+test=idle",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=config",
-   "+test=window",
+   "+test=config +then=deadline_share",
+   "+test=window +then=window_limit",
    "+test=reset_core",
    "+test=reset_coh",
    "+test=reset_both"

@@ -90,6 +90,27 @@ The agent must keep these rules.
 At the sustained line rate of one line every four ``core_clk`` cycles the
 replay takes about 2,048 cycles, or 1.6 us (estimate).
 
+Opening and closing connections
+-------------------------------
+
+The host driver that sends ``OPEN`` and ``CLOSE`` events must keep these
+rules, which the Interface specification, section Opening a connection,
+explains.
+
+- Close a connection with ``CLOSE`` before its slot in the
+  consumption-pointer region is used for another one.
+- Write the slot with the first expected sequence (IRS+1) before sending
+  ``OPEN`` with that ``seq``, so that the agent sends the line. The sequence
+  must lie outside the span of pointers that the slot carried for the
+  earlier connection.
+- Wait for the open response. Kind 4 means the connection is open. On
+  kind 5, write the slot again and send ``OPEN`` again. Kind 5 comes back
+  when the line has not yet reached the block, or reached it while the
+  earlier connection on the slot was still open.
+- Responses of kinds 4 and 5 share the ACK output with TCP ACK descriptors,
+  and the consumer of ``ack_data`` passes them to the host by ``kind``, as it
+  does register responses.
+
 Resets
 ------
 
@@ -105,7 +126,10 @@ Oldmeldrum-ACK specification, section Clocks and resets.
 - After ``core_rst_n`` the block clears every context, which takes 256 cycles,
   and then raises ``rx_ready`` and sets ``STATUS`` bit 0. The parser should
   wait for ``rx_ready`` rather than count cycles. Every connection is then
-  closed and must be opened again with ``OPEN`` events.
+  closed and must be opened again, as in Opening and closing connections.
+  Lines left in the snoop FIFO at the reset are still applied, and the
+  check that ``OPEN`` makes keeps their pointers out of the new
+  connections.
 - After ``coh_rst_n`` the agent waits for credits and replays the region, as
   above. The contexts are kept.
 - ``test_mode`` holds both synchronized resets inactive, so it must be 0 in

@@ -85,8 +85,8 @@ bits           field         meaning
 ``op``   name             action
 =======  ===============  ==================================================================
 ``1``    ``DATA``         a received segment, processed as in "Data segments"
-``2``    ``OPEN``         writes a fresh open context (below); sends nothing
-``3``    ``CLOSE``        writes the closed context; sends nothing
+``2``    ``OPEN``         opens the connection if its pointer is current (below); sends an open response
+``3``    ``CLOSE``        writes the closed context, keeping ``consumed``; sends nothing
 ``8``    ``REG_WRITE``    writes register ``addr``
 ``9``    ``REG_READ``     sends a register response with the value of register ``addr``
 other    none             accepted and dropped without effect
@@ -100,10 +100,12 @@ ACK descriptor
 =============  =============  ===================================================================
 bits           field          meaning
 =============  =============  ===================================================================
-``[127:124]``  ``kind``       1 immediate ACK, 2 delayed ACK, 3 window update, 8 register response
-``[123:112]``  ``conn``       connection ID (kinds 1 to 3)
+``[127:124]``  ``kind``       1 immediate ACK, 2 delayed ACK, 3 window update, 4 open accepted,
+                              5 open refused, 8 register response
+``[123:112]``  ``conn``       connection ID (kinds 1 to 5)
 ``[119:112]``  ``addr``       register address (kind 8)
-``[111:80]``   ``ack``        acknowledgment number, the new ``rcv_nxt`` (kinds 1 to 3)
+``[111:80]``   ``ack``        acknowledgment number, the new ``rcv_nxt`` (kinds 1 to 3); the
+                              context's ``consumed`` after the event (kinds 4 and 5)
 ``[79:64]``    ``window``     window field, ``min(rcv_wnd >> wscale, 65535)`` (kinds 1 to 3)
 ``[63:32]``    ``tsecr``      TSecr, the new ``ts_recent`` (kinds 1 to 3); the register value (kind 8)
 ``[31:0]``     reserved       0
@@ -111,7 +113,11 @@ bits           field          meaning
 
 Bits that a kind does not name are 0. The ACK is sent after the update that
 caused it has been applied, so ``ack``, ``window`` and ``tsecr`` are the
-context's values after that update.
+context's values after that update. The window field is already scaled: it
+is the right edge's distance from ``rcv_nxt`` shifted right by ``wscale``,
+limited to 65,535, so a window of 2^16 << ``wscale`` bytes or more is sent as
+65,535 and never wraps to 0. Kinds 4 and 5 are responses to the host, not
+TCP segments.
 
 Registers
 ---------
@@ -152,11 +158,45 @@ field          bits  content
 ``dack``       2     00 closed, 01 open with no ACK owed, 10 delayed ACK armed
 =============  ====  =============================================================
 
-Code 11 is never written, and reads as 01. The closed context is all zero,
-and every context is closed after the init pass that follows a core reset.
-``OPEN`` writes ``rcv_nxt`` = ``consumed`` = ``seq``, ``ts_recent`` =
-``tsval``, ``buf_log2`` and ``wscale`` as clamped, ``rcv_wnd`` = the buffer
-size, and ``dack`` = 01. ``CLOSE`` writes the closed context.
+Code 11 is never written, and reads as 01. A closed context has ``dack`` =
+00 and every field other than ``consumed`` zero. The init pass that follows a
+core reset writes every context all zero. ``CLOSE`` writes the closed
+context and keeps ``consumed``, which pointer updates go on setting while the
+connection is closed (see "Pointer updates").
+
+``OPEN`` is applied only when the context's ``consumed`` equals ``seq``,
+whatever the context's state. It then writes ``rcv_nxt`` = ``consumed`` =
+``seq``, ``ts_recent`` = ``tsval``, ``buf_log2`` and ``wscale`` as clamped,
+``rcv_wnd`` = the buffer size, and ``dack`` = 01, and sends an open accepted
+response (kind 4). Otherwise the context is left as it is, and an open
+refused response (kind 5) is sent. Both carry the context's ``consumed``
+after the event in ``ack``.
+
+Opening a connection
+~~~~~~~~~~~~~~~~~~~~
+
+The host writes the connection's slot in the consumption-pointer region with
+the first expected sequence and then sends ``OPEN`` with the same ``seq``.
+Snooped lines are applied in line order, so once the line that carries the
+new pointer has been applied no older pointer of that slot can follow, and
+an ``OPEN`` accepted after it starts from the right pointer. Lines still on
+their way from an earlier connection on the slot, or left in the snoop FIFO
+by a core reset, reach the context before the new line and are overwritten
+by it. When the response is kind 5 (the new line has not yet been applied,
+or it met the old connection still open and was taken as stale), the host
+writes the slot again and sends ``OPEN`` again. A connection is closed with
+``CLOSE`` before its slot is reused.
+
+The check compares values only. If an older line of the slot carries the
+new starting sequence, an ``OPEN`` can be accepted before the later old lines
+have been applied, and a later old line that is not stale then moves
+``consumed`` ahead of what the application has read. The host must therefore
+open at a sequence outside the span of pointers that the slot carried for the
+earlier connection.
+
+An ``OPEN`` accepted on a context that is still open replaces it whole, so a
+delayed ACK that was armed is not sent, and its deadline entry is left for the
+timer to clear.
 
 Each connection also has a deadline entry: a valid bit and a 16-bit tick.
 
@@ -222,10 +262,10 @@ Pointer updates
 ---------------
 
 Each snooped line gives one pointer update to each of its eight connections.
-A pointer ``p`` with ``p - consumed < 0`` (signed) is stale and leaves
-``consumed`` as it is. Otherwise ``consumed`` becomes ``p``. A closed context
-sends nothing. For an open context the window is then recomputed, stale
-pointer or not, and if the right edge moved a window-update ACK (kind 3) is
+For a closed context ``consumed`` becomes ``p``, and nothing is sent. For an
+open context a pointer ``p`` with ``p - consumed < 0`` (signed) is stale and
+leaves ``consumed`` as it is; otherwise ``consumed`` becomes ``p``. The
+window is then recomputed, stale pointer or not, and if the right edge moved a window-update ACK (kind 3) is
 sent and ``dack`` becomes 01. The deadline entry
 is not touched, so a delayed ACK that was armed leaves a stale entry, which
 the timer later clears.
@@ -265,8 +305,10 @@ two receive events of one connection              applied in the order accepted;
 ``OPEN``/``CLOSE`` and receive events, one        applied in the order accepted
 connection
 receive event and pointer update, one connection  both applied, each whole, in either order; the order is free
+``OPEN`` and pointer update, one connection       either order; the outcome (kind 4 or 5) follows the order in
+                                                  which they were applied
 two pointer updates, one connection               applied in line order; a pointer that has gone backwards is ignored
-ACKs of one connection                            leave in the order of the updates that caused them
+ACKs of one connection (open responses included)  leave in the order of the updates that caused them
 ACKs of different connections, register           the order is free
 responses
 register write and earlier queued events          those events may see the old or new value
@@ -304,9 +346,10 @@ event               effect
 ==================  ======================================================================================
 ``core_rst_n``      The core domain is cleared: queues, pipelines, registers, the tick counter and the
 alone               ACK output. The snoop FIFO is neither popped nor cleared, and the credit link keeps
-                    running. After release an init pass writes the closed context and an empty deadline
+                    running. After release an init pass writes an all-zero context and an empty deadline
                     entry for every connection (256 cycles); ``rx_ready`` then rises. Lines left in the
-                    FIFO then reach closed contexts and send nothing.
+                    FIFO are applied after the init pass, in order, possibly after the first ``OPEN``
+                    events; the host reopens each connection as in "Opening a connection".
 ``coh_rst_n``       The FIFO and the credit state are cleared; the agent restarts with no credits, and
 alone               eight credits are returned after release. The core domain keeps its contexts.
                     Lines in the FIFO, and a line being fanned out, are lost; the agent must send every

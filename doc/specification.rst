@@ -175,7 +175,11 @@ Queues and issue
        each update keeps issuing while it is granted every other cycle.
 
 OPEN and CLOSE events travel in the receive queue in stream order, so they
-never overtake earlier events of their connection. Register reads and
+never overtake earlier events of their connection. Both read the context
+like a data event: ``OPEN`` compares the stored ``consumed`` with its
+sequence and sends its response through the ACK queue, and ``CLOSE`` keeps
+``consumed``. A closed context takes every pointer, so the pointer that
+``OPEN`` finds is the latest one that the snoop path has applied. Register reads and
 writes stay in ``rx_ingress``.
 
 Timer events issue first, then receive and snoop events in turn. Serving the
@@ -341,7 +345,7 @@ specification, section Resets. Inside the block it comes to this.
 
 - ``core_rst_n`` clears the banks, queues, pipelines, ``rx_ingress``, the
   arbiter, the timebase and the core side of the fan-out. After release each
-  bank writes the closed context and an empty deadline row into every row of
+  bank writes an all-zero context and an empty deadline row into every row of
   all its SRAMs in parallel (256 cycles) and then raises ``init_done``.
   ``rx_ready`` and FIFO pops wait for every bank's ``init_done``.
 - ``coh_rst_n`` clears the input registers, the FIFO write side and the

@@ -54,7 +54,7 @@ module bank
   } queued_pointer_t;
 
   typedef struct packed {
-    logic [1:0]    kind;
+    logic [2:0]    kind;
     logic [IW-1:0] index;
     logic [31:0]   ack;
     logic [15:0]   window;
@@ -361,7 +361,7 @@ module bank
       issue_kind.pointer = 1'b1;
   end
 
-  assign issue_ctx_read = grant_timer || grant_snoop || (grant_rx && rx_is_data);
+  assign issue_ctx_read = grant_timer || grant_snoop || grant_rx;
   assign issue_dl_read = (grant_timer && !(timer_dl_a || timer_dl_b)) || (grant_rx && rx_is_data && !rx_held);
 
   // R STAGE
@@ -515,6 +515,7 @@ module bank
   logic timer_send;
   logic pointer_take;
   logic pointer_open;
+  logic open_apply;
   logic dl_write;
 
   assign start_zero = c1_seq == ctx.rcv_nxt;
@@ -534,8 +535,9 @@ module bank
   assign data_arm = in_order && !armed;
   assign timer_expired = c1_kind.timer && entry.valid && entry_due;
   assign timer_send = timer_expired && armed;
-  assign pointer_take = c1_kind.pointer && !pointer_stale;
+  assign pointer_take = c1_kind.pointer && !(context_open && pointer_stale);
   assign pointer_open = c1_kind.pointer && context_open;
+  assign open_apply = c1_kind.open && ctx.consumed == c1_seq;
   assign dl_write = data_arm || (data_send && armed) || timer_expired;
 
   // NEW DEADLINE ROW
@@ -569,7 +571,7 @@ module bank
     base_buf_log2 = ctx.buf_log2;
     base_wscale = ctx.wscale;
     base_dack = ctx.dack == 2'b11 ? DACK_OPEN : ctx.dack;
-    if (c1_kind.open) begin
+    if (open_apply) begin
       base_rcv_nxt = c1_seq;
       base_consumed = c1_seq;
       base_ts_recent = c1_tsval;
@@ -580,7 +582,6 @@ module bank
     end
     if (c1_kind.close) begin
       base_rcv_nxt = '0;
-      base_consumed = '0;
       base_ts_recent = '0;
       base_rcv_wnd = '0;
       base_buf_log2 = '0;
@@ -596,6 +597,8 @@ module bank
   logic          c2_data_arm;
   logic          c2_timer_send;
   logic          c2_pointer_open;
+  logic          c2_open;
+  logic          c2_open_apply;
   logic [31:0]   c2_rcv_nxt;
   logic [31:0]   c2_consumed;
   logic [31:0]   c2_ts_recent;
@@ -626,6 +629,8 @@ module bank
     c2_data_arm <= data_arm;
     c2_timer_send <= timer_send;
     c2_pointer_open <= pointer_open;
+    c2_open <= c1_kind.open;
+    c2_open_apply <= open_apply;
     c2_rcv_nxt <= advance_full ? c1_seq_end : advance_trim ? right_edge : base_rcv_nxt;
     c2_consumed <= pointer_take ? c1_seq : base_consumed;
     c2_ts_recent <= ts_take ? c1_tsval : base_ts_recent;
@@ -659,7 +664,7 @@ module bank
   logic [21:0] final_rcv_wnd;
   logic [1:0]  final_dack;
   logic        ack_send;
-  logic [1:0]  ack_kind;
+  logic [2:0]  ack_kind;
 
   assign used_negative = $signed(c2_rcv_nxt - c2_consumed) < 0;
   assign used_over = !used_negative && c2_free_negative;
@@ -681,8 +686,18 @@ module bank
   assign recompute = c2_data_send || c2_timer_send || c2_pointer_open;
   assign moved = recompute && fits;
   assign final_rcv_wnd = moved ? free_clamped : c2_rcv_wnd;
-  assign ack_send = c2_valid && (c2_data_send || c2_timer_send || (c2_pointer_open && fits));
-  assign ack_kind = c2_data_send ? KIND_IMMEDIATE[1:0] : c2_timer_send ? KIND_DELAYED[1:0] : KIND_WINDOW_UPDATE[1:0];
+  assign ack_send = c2_valid && (c2_data_send || c2_timer_send || (c2_pointer_open && fits) || c2_open);
+
+  always_comb begin
+    if (c2_open)
+      ack_kind = c2_open_apply ? KIND_OPEN_ACCEPTED[2:0] : KIND_OPEN_REFUSED[2:0];
+    else if (c2_data_send)
+      ack_kind = KIND_IMMEDIATE[2:0];
+    else if (c2_timer_send)
+      ack_kind = KIND_DELAYED[2:0];
+    else
+      ack_kind = KIND_WINDOW_UPDATE[2:0];
+  end
 
   always_comb begin
     if (c2_data_send || c2_timer_send || (c2_pointer_open && fits))
@@ -699,9 +714,10 @@ module bank
 
   assign ack_in.kind = ack_kind;
   assign ack_in.index = c2_index;
-  assign ack_in.ack = c2_rcv_nxt;
-  assign ack_in.window = moved ? scaled_free : scaled_kept;
-  assign ack_in.tsecr = c2_ts_recent;
+  // An open response reports the stored pointer, which the host compares with its slot.
+  assign ack_in.ack = c2_open ? c2_consumed : c2_rcv_nxt;
+  assign ack_in.window = c2_open ? 16'd0 : moved ? scaled_free : scaled_kept;
+  assign ack_in.tsecr = c2_open ? 32'd0 : c2_ts_recent;
 
   bank_fifo #(
     .WIDTH($bits(queued_ack_t)),
@@ -717,7 +733,7 @@ module bank
     .count(ack_count)
   );
 
-  assign ack_data = {2'b00, ack_head.kind, ack_head.index, BANK_BITS'(BANK_ID), ack_head.ack, ack_head.window, ack_head.tsecr, 32'd0};
+  assign ack_data = {1'b0, ack_head.kind, ack_head.index, BANK_BITS'(BANK_ID), ack_head.ack, ack_head.window, ack_head.tsecr, 32'd0};
 
   // WRITE-BACK
   // Loaded at the end of an odd cycle and written to the SRAMs in the next odd cycle.

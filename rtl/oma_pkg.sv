@@ -12,6 +12,8 @@ package oma_pkg;
   localparam logic [3:0] KIND_IMMEDIATE     = 4'h1;
   localparam logic [3:0] KIND_DELAYED       = 4'h2;
   localparam logic [3:0] KIND_WINDOW_UPDATE = 4'h3;
+  localparam logic [3:0] KIND_OPEN_ACCEPTED = 4'h4;
+  localparam logic [3:0] KIND_OPEN_REFUSED  = 4'h5;
   localparam logic [3:0] KIND_REG_RESPONSE  = 4'h8;
 
   // REGISTERS

@@ -48,6 +48,15 @@ package oma_model_pkg;
     return a;
   endfunction
 
+  function automatic logic [127:0] open_response(logic [3:0] kind, logic [11:0] conn, logic [31:0] consumed);
+    logic [127:0] a;
+    a = '0;
+    a[127:124] = kind;
+    a[123:112] = conn;
+    a[111:80] = consumed;
+    return a;
+  endfunction
+
   function automatic string describe(logic [127:0] a);
     if (a[127:124] == KIND_REG_RESPONSE)
       return $sformatf("kind 8 addr 0x%02h value 0x%08h (raw %032h)", a[119:112], a[63:32], a);
@@ -75,9 +84,13 @@ package oma_model_pkg;
     return c;
   endfunction
 
+  // A closed context keeps only consumed
   function automatic candidate_t normalised(candidate_t cand);
+    logic [31:0] consumed;
     if (cand.ctx.dack == DACK_CLOSED) begin
+      consumed = cand.ctx.consumed;
       cand.ctx = '0;
+      cand.ctx.consumed = consumed;
       cand.arm_earliest = '0;
       cand.arm_latest = '0;
     end
@@ -113,20 +126,27 @@ package oma_model_pkg;
 
     case (op)
       OP_OPEN: begin
-        c = '0;
-        c.rcv_nxt = seq;
-        c.consumed = seq;
-        c.ts_recent = tsval;
-        c.buf_log2 = clamped(u.descriptor[31:28], 4'd9);
-        c.wscale = clamped(u.descriptor[27:24], 4'd14);
-        c.rcv_wnd = buffer_bytes(c.buf_log2);
-        c.dack = DACK_OPEN;
-        cand.arm_earliest = '0;
-        cand.arm_latest = '0;
+        if (c.consumed == seq) begin
+          c = '0;
+          c.rcv_nxt = seq;
+          c.consumed = seq;
+          c.ts_recent = tsval;
+          c.buf_log2 = clamped(u.descriptor[31:28], 4'd9);
+          c.wscale = clamped(u.descriptor[27:24], 4'd14);
+          c.rcv_wnd = buffer_bytes(c.buf_log2);
+          c.dack = DACK_OPEN;
+          cand.arm_earliest = '0;
+          cand.arm_latest = '0;
+          ack = open_response(KIND_OPEN_ACCEPTED, conn, c.consumed);
+        end else begin
+          ack = open_response(KIND_OPEN_REFUSED, conn, c.consumed);
+        end
+        sends = 1'b1;
       end
 
       OP_CLOSE: begin
         c = '0;
+        c.consumed = cand.ctx.consumed;
       end
 
       OP_DATA: begin
@@ -193,9 +213,9 @@ package oma_model_pkg;
     c = cand.ctx;
     sends = 1'b0;
     ack = '0;
-    // A stale pointer leaves consumed alone, but the window is still recomputed, because the
-    // interface specification recomputes it for every pointer update of an open context.
-    if (int'(u.pointer - c.consumed) >= 0) c.consumed = u.pointer;
+    // A closed context takes every pointer. In an open one a stale pointer leaves consumed alone,
+    // but the window is still recomputed, as for every pointer update of an open context.
+    if (c.dack == DACK_CLOSED || int'(u.pointer - c.consumed) >= 0) c.consumed = u.pointer;
     if (c.dack != DACK_CLOSED) begin
       c = window_recomputed(c, u.mss, moved);
       if (moved) begin
@@ -234,7 +254,8 @@ package oma_model_pkg;
   // The scoreboard keeps every state that some order of the pending receive events and
   // pointer updates can reach and that the ACKs seen so far allow. Receive events keep their
   // order, pointer updates keep theirs, and the two interleave freely, as the ordering table
-  // of the interface specification permits. Final states are checked through probes.
+  // of the interface specification permits. An OPEN is a receive event, so whether it is
+  // accepted follows the order searched. Final states are checked through probes.
   class oma_connection;
     logic [11:0] id;
     bit          failed;        // reported once, then no longer checked
@@ -488,6 +509,8 @@ package oma_model_pkg;
     longint unsigned immediate_acks;
     longint unsigned delayed_acks;
     longint unsigned window_updates;
+    longint unsigned opens_accepted;
+    longint unsigned opens_refused;
     longint unsigned responses;
 
     function new();
@@ -542,7 +565,9 @@ package oma_model_pkg;
     endfunction
 
     // INPUTS
-    function void accept_receive(logic [127:0] d, longint unsigned now);
+    // With expected set the traffic generator's state takes an OPEN as accepted, as the host does
+    // once its slot's line has been sent. The scoreboard still follows the order of application.
+    function void accept_receive(logic [127:0] d, longint unsigned now, bit expected = 1'b0);
       logic [3:0]   op;
       logic [7:0]   addr;
       logic [15:0]  value;
@@ -583,6 +608,7 @@ package oma_model_pkg;
                      d[111:80], d[79:64], d[63:32], connections[d[123:112]].receives.size());
           e = '0;
           e.ctx = eager[d[123:112]];
+          if (expected && op == OP_OPEN) e.ctx.consumed = d[111:80];
           e = step_receive(e, u, d[123:112], sends, a);
           eager[d[123:112]] = e.ctx;
         end
@@ -632,10 +658,12 @@ package oma_model_pkg;
           end
         end
 
-        KIND_IMMEDIATE, KIND_DELAYED, KIND_WINDOW_UPDATE: begin
+        KIND_IMMEDIATE, KIND_DELAYED, KIND_WINDOW_UPDATE, KIND_OPEN_ACCEPTED, KIND_OPEN_REFUSED: begin
           if (a[127:124] == KIND_IMMEDIATE) immediate_acks++;
           if (a[127:124] == KIND_DELAYED) delayed_acks++;
           if (a[127:124] == KIND_WINDOW_UPDATE) window_updates++;
+          if (a[127:124] == KIND_OPEN_ACCEPTED) opens_accepted++;
+          if (a[127:124] == KIND_OPEN_REFUSED) opens_refused++;
           if (trace_conn == int'(a[123:112])) $display("TRACE cycle %0d: sent %s", now, describe(a));
           if (!connections[a[123:112]].observe(a, now, mss, detail))
             fail($sformatf("cycle %0d: connection %0d sent %s, %s", now, a[123:112], describe(a), detail));

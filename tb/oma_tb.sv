@@ -82,6 +82,8 @@ module oma_tb;
   localparam int MODE_SEQ_FROM_NXT = 1;  // seq field holds an offset from rcv_nxt
   localparam int MODE_SEQ_FROM_EDGE = 2; // seq field holds an offset from the right edge
   localparam int MODE_TS_FROM_RECENT = 4;
+  localparam int OPEN_ATTEMPTS = 12;     // refusals of one host OPEN before the bench gives up
+  localparam int RETRY_WAIT = 48;        // cycles from a rewritten slot's line leaving the agent to the new OPEN
 
   typedef struct packed {
     logic [127:0] descriptor;
@@ -89,6 +91,7 @@ module oma_tb;
   } rx_item_t;
 
   string           test_name;
+  string           next_name;
   int              seed;
   logic [63:0]     rng;
   int              banks = 8;
@@ -115,6 +118,33 @@ module oma_tb;
   int              open_list[$];
   int              traffic_list[$];
   int              sleepers[$];
+
+  // host opens awaiting acceptance
+  // Per-connection state is kept in full arrays, because Verilator creates an associative
+  // entry when it reads one, even behind a false exists().
+  bit              opening[CONNECTIONS];
+  logic [127:0]    open_request[CONNECTIONS];
+  int              open_attempts[CONNECTIONS];
+  int              deferred[$];
+  int              retry_conn[$];
+  longint unsigned retry_due[$];
+  longint unsigned open_retries = 0;
+  logic [31:0]     refusals[$];           // pointer reported by each refusal of a host OPEN
+
+  // right-edge watch of reopened connections
+  bit              edge_armed[CONNECTIONS];  // live from the next accepted OPEN
+  bit              edge_live[CONNECTIONS];
+  int              edge_buffer[CONNECTIONS];
+  int              edge_wscale[CONNECTIONS];
+  longint unsigned edges_checked = 0;
+
+  // last ACK of each connection, for directed checks
+  logic [127:0]    ack_of[CONNECTIONS];
+  int              acks_of[CONNECTIONS];
+  int              delayed_of[CONNECTIONS];
+  longint unsigned delayed_at[CONNECTIONS];
+  bit              log_accepts = 1'b0;
+  longint unsigned accept_cycles[$];
 
   // measurements
   longint unsigned rx_accepted = 0;
@@ -200,6 +230,7 @@ module oma_tb;
   // QUEUED EVENTS
   task automatic send(logic [127:0] d);
     rx_item_t item;
+    release_opens();
     item.descriptor = d;
     item.mode = 0;
     rx_queue.push_back(item);
@@ -208,15 +239,143 @@ module oma_tb;
   // Segment placed from the connection's state when it is driven
   task automatic send_relative(int conn, int offset, int len, int ts_offset, bit from_edge = 1'b0);
     rx_item_t item;
+    release_opens();
     item.descriptor = data_descriptor(conn, offset, len, ts_offset);
     item.mode = (from_edge ? MODE_SEQ_FROM_EDGE : MODE_SEQ_FROM_NXT) | MODE_TS_FROM_RECENT;
     rx_queue.push_back(item);
   endtask
 
+  // HOST OPENS
+  // The host writes the slot with the first expected sequence, and the OPEN is released once
+  // that line has left the agent and the FIFO has drained. A refused OPEN is sent again.
+  function automatic void request_open(int conn, logic [31:0] seq, int buf_log2, int wscale, logic [31:0] tsval);
+    bit       listed;
+    rx_item_t item;
+    // an open connection is closed before its slot is reused
+    if (model.eager[conn].dack != DACK_CLOSED) begin
+      item.descriptor = close_descriptor(conn);
+      item.mode = 0;
+      rx_queue.push_back(item);
+    end
+    agent.write_pointer(conn, seq);
+    listed = 1'b0;
+    foreach (deferred[i])
+      if (deferred[i] == conn) listed = 1'b1;
+    if (!listed) deferred.push_back(conn);
+    opening[conn] = 1'b1;
+    open_request[conn] = open_descriptor(conn, seq, tsval, buf_log2, wscale);
+    open_attempts[conn] = 0;
+  endfunction
+
+  // Open from the traffic generator, sent without waiting for the line like a refused one
+  function automatic void schedule_open(int conn, logic [31:0] seq, int buf_log2, int wscale, logic [31:0] tsval);
+    agent.write_pointer(conn, seq);
+    opening[conn] = 1'b1;
+    open_request[conn] = open_descriptor(conn, seq, tsval, buf_log2, wscale);
+    open_attempts[conn] = 0;
+    retry_conn.push_back(conn);
+    retry_due.push_back(cycle + RETRY_WAIT);
+  endfunction
+
+  // Every connection of the open list, each once, from a new sequence
+  task automatic reopen_all(bit at_once);
+    bit seen[int];
+    foreach (open_list[i])
+      if (!seen.exists(open_list[i])) begin
+        seen[open_list[i]] = 1'b1;
+        request_open(open_list[i], rnd(), below(3), below(3), rnd());
+      end
+    release_opens(at_once);
+  endtask
+
+  // Connections of the open list that the traffic generator left closed
+  task automatic reopen_closed();
+    bit seen[int];
+    foreach (open_list[i])
+      if (!seen.exists(open_list[i])) begin
+        seen[open_list[i]] = 1'b1;
+        if (model.eager[open_list[i]].dack == DACK_CLOSED)
+          request_open(open_list[i], rnd(), below(3), below(3), rnd());
+      end
+    wait_drained();
+  endtask
+
   task automatic open_connection(int conn, logic [31:0] seq, int buf_log2, int wscale);
-    send(open_descriptor(conn, seq, 32'h1000 + conn, buf_log2, wscale));
+    request_open(conn, seq, buf_log2, wscale, 32'h1000 + conn);
     open_list.push_back(conn);
   endtask
+
+  function automatic bit slots_waiting();
+    foreach (deferred[i])
+      if (agent.queued[deferred[i] / 8]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The waits are bounded and judge nothing, because an OPEN sent early is refused and sent again.
+  task automatic release_opens(bit at_once = 1'b0, int limit = 4000);
+    rx_item_t item;
+    int       waited;
+    if (deferred.size() == 0) return;
+    if (!at_once) begin
+      waited = 0;
+      while (slots_waiting() && waited < limit) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      waited = 0;
+      while (agent.credits != 8 && waited < 64) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      cycles(16);
+    end
+    foreach (deferred[i]) begin
+      item.descriptor = open_request[deferred[i]];
+      item.mode = 0;
+      rx_queue.push_back(item);
+    end
+    deferred.delete();
+  endtask
+
+  // A refused host OPEN rewrites the slot and is sent again
+  function automatic void open_answered(logic [127:0] a);
+    int conn;
+    conn = a[123:112];
+    if (!opening[conn]) return;
+    if (a[127:124] == KIND_OPEN_ACCEPTED) begin
+      edge_live[conn] = edge_armed[conn];
+      edge_armed[conn] = 1'b0;
+      opening[conn] = 1'b0;
+      return;
+    end
+    open_attempts[conn]++;
+    open_retries++;
+    refusals.push_back(a[111:80]);
+    if (open_attempts[conn] > OPEN_ATTEMPTS) begin
+      fail($sformatf("connection %0d: OPEN refused %0d times, last %s", conn, open_attempts[conn], describe(a)));
+      opening[conn] = 1'b0;
+      return;
+    end
+    agent.write_pointer(conn, open_request[conn][111:80]);
+    retry_conn.push_back(conn);
+    retry_due.push_back(cycle + RETRY_WAIT);
+  endfunction
+
+  // No ACK may advertise space beyond the pointer that the host last wrote
+  function automatic void check_edge(logic [127:0] a);
+    int          conn;
+    logic [31:0] right_edge;
+    logic [31:0] limit;
+    conn = a[123:112];
+    if (!edge_live[conn]) return;
+    if (!(a[127:124] inside {KIND_IMMEDIATE, KIND_DELAYED, KIND_WINDOW_UPDATE})) return;
+    right_edge = a[111:80] + (32'(a[79:64]) << edge_wscale[conn]);
+    limit = agent.region[conn] + edge_buffer[conn];
+    edges_checked++;
+    if (int'(right_edge - limit) > 0)
+      fail($sformatf("cycle %0d: connection %0d advertises right edge 0x%08h beyond 0x%08h (pointer 0x%08h + buffer %0d): %s",
+                     cycle, conn, right_edge, limit, agent.region[conn], edge_buffer[conn], describe(a)));
+  endfunction
 
   task automatic probe(int conn);
     send_relative(conn, -1, 1, 0);
@@ -314,7 +473,14 @@ module oma_tb;
       default: begin
         pick = below(100);
         conn = open_list[below(open_list.size())];
+        if (pick < 7 && opening[conn]) pick = 7;
         if (pick < 3) return close_descriptor(conn);
+        if (pick < 5) begin
+          schedule_open(conn, rnd(), below(12), below(16), rnd());
+          return close_descriptor(conn);
+        end
+        // OPEN from the pointer held, accepted whatever the state, and from another, refused
+        if (pick < 6) return open_descriptor(conn, model.eager[conn].consumed, rnd(), below(12), below(16));
         if (pick < 7) return open_descriptor(conn, rnd(), rnd(), below(12), below(16));
         if (pick < 9) return register_descriptor(OP_REG_READ, below(6), 32'h0);
         if (pick < 11) return register_descriptor(4'(4 + below(4)), below(256), rnd());
@@ -328,6 +494,8 @@ module oma_tb;
   function automatic void application_read(int conn, int style);
     context_t c;
     int       unread;
+    // the slot of a connection being opened holds its first sequence
+    if (opening[conn]) return;
     c = model.eager[conn];
     unread = int'(c.rcv_nxt - c.consumed);
     if (unread < 0) unread = 0;
@@ -371,9 +539,8 @@ module oma_tb;
     if (judging && core_low <= RESET_SETTLE) begin
       // receive transfers
       if (rx_valid && rx_ready === 1'b1) begin
-        model.accept_receive(rx_data, cycle);
-        // the application's pointer starts at the first expected sequence
-        if (rx_data[127:124] == OP_OPEN) agent.region[rx_data[123:112]] = rx_data[111:80];
+        model.accept_receive(rx_data, cycle, opening[rx_data[123:112]] && open_request[rx_data[123:112]] == rx_data);
+        if (log_accepts) accept_cycles.push_back(cycle);
         if (measure_interval) begin
           if (interval_events != 0 && cycle - last_accept > interval_max) interval_max = cycle - last_accept;
           interval_events++;
@@ -387,6 +554,16 @@ module oma_tb;
       if (ack_valid === 1'b1 && !ack_visible) ack_first = cycle;
       if (ack_valid === 1'b1 && ack_ready) begin
         model.observe_ack(ack_data, cycle);
+        if (ack_data[127:124] == KIND_DELAYED) begin
+          delayed_of[ack_data[123:112]]++;
+          delayed_at[ack_data[123:112]] = cycle;
+        end
+        if (ack_data[127:124] != KIND_REG_RESPONSE) begin
+          ack_of[ack_data[123:112]] = ack_data;
+          acks_of[ack_data[123:112]]++;
+        end
+        check_edge(ack_data);
+        if (ack_data[127:124] inside {KIND_OPEN_ACCEPTED, KIND_OPEN_REFUSED}) open_answered(ack_data);
         ack_count++;
         last_ack_first = ack_first;
         last_ack = ack_data;
@@ -401,12 +578,31 @@ module oma_tb;
     // events accepted before the synchronized reset are lost with the core state
     if (core_low == RESET_SETTLE) begin
       model.reset_core();
+      // host opens are dropped too, since each test reopens its connections after a core reset
+      foreach (opening[i]) opening[i] = 1'b0;
+      retry_conn.delete();
+      retry_due.delete();
       if (judging) core_resets++;
       judging = 1'b1;
       ack_visible = 1'b0;
     end
 
     if (cycle % 256 == 0 && judging) model.check_overdue(cycle);
+
+    // host OPEN sent again once the rewritten slot's line has left
+    if (retry_conn.size() != 0 && cycle >= retry_due[0]) begin
+      if (agent.queued[retry_conn[0] / 8]) begin
+        retry_due[0] = cycle + RETRY_WAIT;
+      end else begin
+        if (opening[retry_conn[0]]) begin
+          item.descriptor = open_request[retry_conn[0]];
+          item.mode = 0;
+          rx_queue.push_back(item);
+        end
+        void'(retry_conn.pop_front());
+        void'(retry_due.pop_front());
+      end
+    end
 
     // receive driver
     slot_free = !rx_valid || (rx_ready === 1'b1 && judging && core_low <= RESET_SETTLE);
@@ -509,13 +705,15 @@ module oma_tb;
   task automatic wait_drained(int limit = 4000);
     int quiet;
     int waited;
+    release_opens();
     ack_policy = 1;
     quiet = 0;
     waited = 0;
     while (quiet < 32) begin
       @(negedge core_clk);
       waited++;
-      if (rx_queue.size() == 0 && !rx_valid && generator == 0 && agent.idle() && ack_valid !== 1'b1)
+      if (rx_queue.size() == 0 && !rx_valid && generator == 0 && agent.idle() && ack_valid !== 1'b1 &&
+          retry_conn.size() == 0)
         quiet++;
       else
         quiet = 0;
@@ -811,7 +1009,8 @@ module oma_tb;
     realtime start_ns;
     realtime end_ns;
     for (int conn = 0; conn < CONNECTIONS; conn++)
-      send(open_descriptor(conn, rnd(), rnd(), 4, 1 + conn % 3));
+      request_open(conn, rnd(), 4, 1 + conn % 3, rnd());
+    release_opens(1'b0, 8000);
     wait_drained(8000);
 
     generator = 2;
@@ -858,9 +1057,10 @@ module oma_tb;
     for (int line = 0; line < LINES; line += 4)
       for (int k = 0; k < 8; k++) begin
         conn = 8 * line + k;
-        send(open_descriptor(conn, rnd(), rnd(), 4, below(4)));
+        request_open(conn, rnd(), 4, below(4), rnd());
         if (line % 8 == 0) traffic_list.push_back(conn);
       end
+    release_opens(1'b0, 8000);
     wait_drained(4000);
     for (int line = 4; line < LINES; line += 8)
       for (int k = 0; k < 8; k++) send_relative(8 * line + k, 0, 100 + below(500), 1);
@@ -932,7 +1132,7 @@ module oma_tb;
     // connections the generator leaves alone, so that their delayed ACKs fire under load
     for (int i = 0; i < 32; i++) begin
       conn = (8 * i + 4 * 256 + i % banks) % CONNECTIONS;
-      send(open_descriptor(conn, rnd(), rnd(), 2, 0));
+      request_open(conn, rnd(), 2, 0, rnd());
       sleepers.push_back(conn);
     end
     wait_drained();
@@ -967,6 +1167,7 @@ module oma_tb;
   task automatic test_config();
     int first;
     int conn;
+    logic [31:0] reopen_seq;
     longint unsigned timer_start;
 
     // first snooped line after reset with one connection open
@@ -1022,11 +1223,14 @@ module oma_tb;
     probe(conn);
     send_relative(conn, 0, 300, 5);
     send_relative(conn, 0, 1460, 5);
+    // The slot still holds the first sequence of the old connection, so the reopening OPEN
+    // takes that sequence and is accepted whatever its place among the queued events.
+    reopen_seq = agent.region[conn];
     send(close_descriptor(conn));
     send(data_descriptor(conn, 32'h0, 100, 32'h0));
-    send(open_descriptor(conn, 32'h3900_0000, 32'h77, 3, 2));
-    send(data_descriptor(conn, 32'h3900_0000 - 10, 10, 32'h78));
-    send(data_descriptor(conn, 32'h3900_0000 + 20, 10, 32'h78));
+    send(open_descriptor(conn, reopen_seq, 32'h77, 3, 2));
+    send(data_descriptor(conn, reopen_seq - 10, 10, 32'h78));
+    send(data_descriptor(conn, reopen_seq + 20, 10, 32'h78));
     cycles(60);
     wait_drained();
 
@@ -1120,7 +1324,7 @@ module oma_tb;
 
     // timestamps across the wrap, scale and buffer clamps
     c = 10;
-    send(open_descriptor(c, 32'hFFFF_F000, 32'hFFFF_FFF0, 12, 15));
+    request_open(c, 32'hFFFF_F000, 12, 15, 32'hFFFF_FFF0);
     open_list.push_back(c);
     send(data_descriptor(c, 32'hFFFF_F000, 16'h2000, 32'h10));
     send(data_descriptor(c, 32'h0000_1000, 1000, 32'h20));
@@ -1301,18 +1505,14 @@ module oma_tb;
     ack_policy = 2;
     cycles(400 + below(200));
     reset_pulse(kind);
-    if (kind != 1) begin
-      generator = 0;
-      line_every = 0;
-      foreach (open_list[i]) send(open_descriptor(open_list[i], rnd(), rnd(), below(3), below(3)));
-      generator = 1;
-      line_every = 5;
-    end
+    // reopened at once, so most OPENs meet their slot's line still on its way and are sent again
+    if (kind != 1) reopen_all(1'b1);
     cycles(400);
     generator = 0;
     line_every = 0;
     wait_drained(6000);
     probe_all();
+    reopen_closed();
 
     // core reset with a full snoop FIFO, or coherence reset with lines in it, one of them
     // reopening a zero window
@@ -1324,7 +1524,7 @@ module oma_tb;
     fill_snoop_fifo(zero_conn);
     reset_pulse(kind);
     ack_policy = 1;
-    if (kind != 1) foreach (open_list[i]) send(open_descriptor(open_list[i], rnd(), rnd(), below(3), below(3)));
+    if (kind != 1) reopen_all(1'b0);
     wait_drained(6000);
     probe_all();
 
@@ -1335,11 +1535,398 @@ module oma_tb;
       fail($sformatf("%0d core and %0d coherence resets seen", core_resets, coh_resets));
   endtask
 
+  // REOPEN OVER OLD POINTERS
+  // The connection is reopened 1 MiB below the pointer that its slot held, while a line with the
+  // old pointer is still on its way. An OPEN applied before the new line must be refused and is
+  // sent again. Every ACK after the open is held to the pointer that the host last wrote, so a
+  // block that took the old pointer advertises space that does not exist.
+  int reopen_first_tries;
+
+  task automatic expect_ack(int conn, int count_before, logic [3:0] kind, logic [31:0] ack, int window);
+    if (acks_of[conn] != count_before + 1)
+      fail($sformatf("connection %0d: %0d ACKs where one was expected", conn, acks_of[conn] - count_before));
+    else if (ack_of[conn][127:124] != kind || ack_of[conn][111:80] != ack || int'(ack_of[conn][79:64]) != window)
+      fail($sformatf("connection %0d: sent %s, expected kind %0d ack 0x%08h window %0d", conn,
+                     describe(ack_of[conn]), kind, ack, window));
+  endtask
+
+  // Fills the 64 KiB buffer with in-order segments while the application reads nothing, then
+  // reads everything. The window field is 0 when full and 65,535 after the read.
+  task automatic fill_and_read(int conn, logic [31:0] seq);
+    int count;
+    for (int sent = 0; sent < 65536; sent += 1460)
+      send_relative(conn, 0, (65536 - sent < 1460) ? 65536 - sent : 1460, 1);
+    probe(conn);
+    wait_drained();
+    expect_state(conn, seq + 32'd65536, 22'd0);
+    if (ack_of[conn][79:64] != 16'd0 || ack_of[conn][111:80] != seq + 32'd65536)
+      fail($sformatf("connection %0d: full buffer answered with %s", conn, describe(ack_of[conn])));
+    count = acks_of[conn];
+    agent.write_pointer(conn, seq + 32'd65536);
+    wait_drained();
+    expect_ack(conn, count, KIND_WINDOW_UPDATE, seq + 32'd65536, 65535);
+  endtask
+
+  // One reopen: an old line is sent, then the connection is closed, its slot rewritten and the
+  // OPEN sent after delay cycles. With hold_probes above 0 the bank is first stalled behind that
+  // many probes, so the lines, the CLOSE and the OPEN all wait in it.
+  task automatic reopen_round(int conn, logic [31:0] old_pointer, int delay, int hold_probes, output int refused_old);
+    logic [31:0] seq;
+    int          refusals_before;
+    int          waited;
+    seq = old_pointer - 32'h0010_0000;
+    if (model.eager[conn].consumed != old_pointer || agent.region[conn] != old_pointer)
+      fail($sformatf("reopen: connection %0d does not start from pointer 0x%08h", conn, old_pointer));
+    refusals_before = refusals.size();
+
+    if (hold_probes != 0) begin
+      ack_policy = 0;
+      for (int i = 0; i < hold_probes; i++) probe(connection(3 + i % 4, 0));
+      cycles(40);
+    end
+
+    // the old pointer leaves with a write to a neighbouring slot of the line
+    agent.write_pointer(conn + 1, rnd());
+    while (agent.queued[conn / 8]) @(negedge core_clk);
+
+    edge_live[conn] = 1'b0;
+    edge_armed[conn] = 1'b1;
+    edge_buffer[conn] = 65536;
+    edge_wscale[conn] = 0;
+    request_open(conn, seq, 4, 0, 32'h5000_0000 + delay);
+    cycles(delay);
+    release_opens(1'b1);
+    if (hold_probes != 0) begin
+      cycles(40);
+      ack_policy = 1;
+    end
+
+    waited = 0;
+    while (opening[conn] && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (opening[conn]) fail($sformatf("reopen: connection %0d not open after %0d cycles", conn, waited));
+    wait_drained();
+    if (model.eager[conn].dack == DACK_CLOSED || model.eager[conn].rcv_nxt != seq)
+      fail($sformatf("reopen: connection %0d not open at 0x%08h", conn, seq));
+
+    refused_old = 0;
+    for (int i = refusals_before; i < refusals.size(); i++)
+      if (refusals[i] == old_pointer) refused_old++;
+    if (refusals.size() == refusals_before) reopen_first_tries++;
+    fill_and_read(conn, seq);
+  endtask
+
+  // The old line and others wait in the snoop FIFO behind a stalled bank when the core reset
+  // arrives, and the OPEN is sent as soon as rx_ready rises.
+  task automatic reopen_after_core_reset(int conn, logic [31:0] old_pointer, int fillers, int delay,
+                                         output int refused_old);
+    logic [31:0] seq;
+    int          refusals_before;
+    int          waited;
+    seq = old_pointer - 32'h0010_0000;
+    refusals_before = refusals.size();
+
+    ack_policy = 0;
+    for (int i = 0; i < 12; i++) probe(connection(3 + i % 4, 0));
+    cycles(60);
+    for (int i = 0; i < fillers; i++) agent.mark(300 + i);
+    agent.write_pointer(conn + 1, rnd());
+    for (int i = 0; i < 8; i++) agent.mark(320 + i);
+    cycles(80);
+    if (agent.queued[conn / 8]) fail("reopen: the old line never left the agent");
+    if (agent.credits != 0) fail($sformatf("reopen: snoop FIFO not full before the core reset (%0d credits held)", agent.credits));
+
+    core_reset_pulse(8);
+    ack_policy = 1;
+    edge_live[conn] = 1'b0;
+    edge_armed[conn] = 1'b1;
+    edge_buffer[conn] = 65536;
+    edge_wscale[conn] = 0;
+    request_open(conn, seq, 4, 0, 32'h6000_0000 + delay);
+    // with no delay the OPEN waits on rx_valid and transfers in the first cycle of rx_ready
+    if (delay == 0) release_opens(1'b1);
+    wait_ready(400);
+    cycles(delay);
+    release_opens(1'b1);
+
+    waited = 0;
+    while (opening[conn] && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (opening[conn]) fail($sformatf("reopen: connection %0d not open %0d cycles after the core reset", conn, waited));
+    wait_drained();
+    refused_old = 0;
+    for (int i = refusals_before; i < refusals.size(); i++)
+      if (refusals[i] == old_pointer) refused_old++;
+    if (refusals.size() == refusals_before) reopen_first_tries++;
+    fill_and_read(conn, seq);
+    for (int i = 0; i < 4; i++) open_connection(connection(3 + i, 0), rnd(), 0, 0);
+    wait_drained();
+  endtask
+
+  task automatic test_reopen();
+    int          conn;
+    logic [31:0] pointer;
+    int          refused_old;
+    int          rounds;
+    int          old_seen;
+    int          reset_old_seen;
+
+    conn = 8;
+    pointer = 32'h4010_0000;
+    reopen_first_tries = 0;
+    for (int i = 0; i < 4; i++) open_connection(connection(3 + i, 0), rnd(), 0, 0);
+    open_connection(conn, pointer - 32'd65536, 4, 0);
+    wait_drained();
+    fill_and_read(conn, pointer - 32'd65536);
+
+    // old line racing the new one, OPEN stepped behind them, then with the bank stalled
+    rounds = 0;
+    old_seen = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      reopen_round(conn, pointer, delay, 0, refused_old);
+      old_seen += refused_old;
+      pointer = pointer - 32'h0010_0000 + 32'd65536;
+      rounds++;
+    end
+    for (int probes = 4; probes < 10; probes++) begin
+      reopen_round(conn, pointer, 0, probes, refused_old);
+      old_seen += refused_old;
+      pointer = pointer - 32'h0010_0000 + 32'd65536;
+      rounds++;
+    end
+
+    // old lines kept in the snoop FIFO through a core reset
+    reset_old_seen = 0;
+    for (int i = 0; i < 4; i++) begin
+      reopen_after_core_reset(conn, pointer, 3 + i % 2, i, refused_old);
+      reset_old_seen += refused_old;
+      pointer = pointer - 32'h0010_0000 + 32'd65536;
+      rounds++;
+    end
+
+    $display("reopen: %0d reopens, %0d accepted at the first OPEN, %0d refusals (%0d reporting the old pointer, %0d of them after a core reset), %0d ACKs held to the host's pointer",
+             rounds, reopen_first_tries, refusals.size(), old_seen + reset_old_seen, reset_old_seen, edges_checked);
+    if (refusals.size() == 0) fail("reopen: no OPEN was refused, so the refusal and retry were not exercised");
+    if (old_seen + reset_old_seen == 0) fail("reopen: no OPEN met the old pointer");
+    if (edges_checked < 100) fail($sformatf("reopen: only %0d ACKs checked against the host's pointer", edges_checked));
+  endtask
+
+  // SHARED DEADLINE ROW
+  // Each round pre-arms one half of a deadline row in every bank, then sends the other half's
+  // connection an out-of-order segment (A, which reads the row and writes no deadline) and, in
+  // the next cycle, an in-order one (B, which arms and takes the row from A in flight). A's
+  // arrival is stepped through the 16 cycles of the sweep period in both orientations.
+  task automatic test_deadline_share();
+    localparam int ROUNDS = 32;
+    int              row;
+    int              armed_first;
+    int              pair;
+    int              phase;
+    int              back_to_back;
+    int              checked;
+    longint unsigned armed_at[int];
+    longint unsigned last_arm;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned elapsed;
+    bit              covered[2][8][16];
+    int              missing;
+
+    foreach (covered[o, b, p]) covered[o][b][p] = 1'b0;
+    register_write(REG_DACK_TIMEOUT, 2);
+    for (int r = 0; r < ROUNDS; r++)
+      for (int b = 0; b < banks; b++) begin
+        row = (r * 37) % 256;
+        open_connection(connection(row, b), rnd(), 2, 0);
+        open_connection(connection(row + 256, b), rnd(), 2, 0);
+      end
+    wait_drained();
+
+    back_to_back = 0;
+    for (int r = 0; r < ROUNDS; r++) begin
+      row = (r * 37) % 256;
+
+      // the other half armed first (connection 2048 in the first round)
+      for (int b = 0; b < banks; b++) begin
+        armed_first = connection((r % 2 == 0) ? row + 256 : row, b);
+        send_relative(armed_first, 0, 200, 1);
+      end
+      log_accepts = 1'b1;
+      accept_cycles.delete();
+      wait_drained();
+      if (accept_cycles.size() != banks) fail($sformatf("shared row %0d: %0d arming segments accepted", row, accept_cycles.size()));
+      for (int b = 0; b < banks && b < accept_cycles.size(); b++)
+        armed_at[connection((r % 2 == 0) ? row + 256 : row, b)] = accept_cycles[b];
+
+      for (int b = 0; b < banks; b++) begin
+        pair = connection((r % 2 == 0) ? row : row + 256, b);
+        phase = (r / 2 + 5 * b) % 16;
+        while ((cycle + 2) % 16 != phase) @(negedge core_clk);
+        accept_cycles.delete();
+        send_relative(pair, 1000 + below(2000), 100, 1);
+        send_relative(pair, 0, 200, 1);
+        while (rx_queue.size() != 0 || rx_valid) @(negedge core_clk);
+        if (accept_cycles.size() != 2 || accept_cycles[1] != accept_cycles[0] + 1) begin
+          fail($sformatf("shared row %0d bank %0d: A and B not accepted in consecutive cycles", row, b));
+          continue;
+        end
+        back_to_back++;
+        covered[r % 2][b][accept_cycles[0] % 16] = 1'b1;
+        armed_at[pair] = accept_cycles[1];
+        cycles(6);
+      end
+      log_accepts = 1'b0;
+      wait_drained();
+    end
+    last_arm = cycle;
+
+    // every delayed ACK within DACK_TIMEOUT - 1 to DACK_TIMEOUT + 1 ticks, plus the bank's queueing
+    while (cycle < last_arm + 3 * model.tick_cycles() + 512) cycles(256);
+    wait_drained();
+    low = (2 - 1) * model.tick_cycles();
+    high = (2 + 1) * model.tick_cycles() + 64;
+    checked = 0;
+    foreach (armed_at[conn]) begin
+      if (delayed_of[conn] != 1) begin
+        fail($sformatf("connection %0d (row %0d of bank %0d): %0d delayed ACKs, one expected", conn,
+                       (conn / banks) % 256, conn % banks, delayed_of[conn]));
+        continue;
+      end
+      elapsed = delayed_at[conn] - armed_at[conn];
+      if (elapsed < low || elapsed > high)
+        fail($sformatf("connection %0d: delayed ACK %0d cycles after the segment that armed it", conn, elapsed));
+      checked++;
+    end
+    missing = 0;
+    foreach (covered[o, b, p])
+      if (b < banks && !covered[o][b][p]) missing++;
+    if (missing != 0) fail($sformatf("shared deadline row: %0d of %0d sweep phases not reached", missing, 2 * banks * 16));
+    $display("deadline_share: %0d A/B pairs back to back, %0d sweep phases of %0d reached, %0d delayed ACKs on time",
+             back_to_back, 2 * banks * 16 - missing, 2 * banks * 16, checked);
+    if (checked != 2 * ROUNDS * banks) fail($sformatf("shared deadline row: %0d delayed ACKs checked of %0d", checked, 2 * ROUNDS * banks));
+    register_write(REG_DACK_TIMEOUT, DACK_TIMEOUT_RESET);
+    wait_drained();
+  endtask
+
+  // WINDOW FIELD LIMIT
+  // Buffers whose free space, shifted by the scale, reaches 2^16. The field must read 65,535.
+  task automatic test_window_limit();
+    int          conn;
+    int          count;
+    int          buffer;
+    int          buf_log2;
+    int          wscale;
+    logic [31:0] seq;
+    int          expected;
+    int          fields;
+    int          settings[4][2] = '{'{4, 0}, '{9, 5}, '{5, 1}, '{5, 0}};
+
+    fields = 0;
+    foreach (settings[k]) begin
+      buf_log2 = settings[k][0];
+      wscale = settings[k][1];
+      conn = connection(200 + k, k % banks);
+      seq = 32'h7000_0000 + 32'h0100_0000 * k;
+      buffer = 4096 << buf_log2;
+      open_connection(conn, seq, buf_log2, wscale);
+      wait_drained();
+
+      // full buffer advertised
+      count = acks_of[conn];
+      probe(conn);
+      wait_drained();
+      expect_ack(conn, count, KIND_IMMEDIATE, seq, 65535);
+      fields++;
+
+      // two full-sized segments, then the application reads both and the edge moves by 2,920
+      count = acks_of[conn];
+      send_relative(conn, 0, 1460, 1);
+      send_relative(conn, 0, 1460, 1);
+      wait_drained();
+      expected = (buffer - 2920) >> wscale;
+      if (expected > 65535) expected = 65535;
+      expect_ack(conn, count, KIND_IMMEDIATE, seq + 32'd2920, expected);
+      fields++;
+      count = acks_of[conn];
+      agent.write_pointer(conn, seq + 32'd2920);
+      wait_drained();
+      expect_ack(conn, count, KIND_WINDOW_UPDATE, seq + 32'd2920, 65535);
+      fields++;
+      count = acks_of[conn];
+      probe(conn);
+      wait_drained();
+      expect_ack(conn, count, KIND_IMMEDIATE, seq + 32'd2920, 65535);
+      fields++;
+      $display("window_limit: buffer %0d bytes, scale %0d: window field %0d after the read",
+               buffer, wscale, ack_of[conn][79:64]);
+    end
+    $display("window_limit: %0d window fields checked", fields);
+  endtask
+
   // RUN CONTROL
+  task automatic run_test(string name);
+    case (name)
+      "latency":         test_latency();
+      "same_connection": test_same_connection();
+      "sustained":       test_sustained();
+      "virus":           test_virus();
+      "idle":            test_idle();
+      "random":          test_random();
+      "config":          test_config();
+      "window":          test_window();
+      "reset_core":      test_reset(0);
+      "reset_coh":       test_reset(1);
+      "reset_both":      test_reset(2);
+      "reopen":          test_reopen();
+      "deadline_share":  test_deadline_share();
+      "window_limit":    test_window_limit();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A second test of the run (+then=NAME) starts after a core reset, from the state of a new run.
+  // The sign-off bench takes at most twelve runs, so the directed tests share runs this way.
+  task automatic restart_core();
+    wait_drained();
+    core_reset_pulse(8);
+    wait_ready(1000);
+    open_list.delete();
+    traffic_list.delete();
+    sleepers.delete();
+    model.allowance = 64;
+    foreach (edge_live[i]) begin
+      edge_live[i] = 1'b0;
+      edge_armed[i] = 1'b0;
+      ack_of[i] = '0;
+      acks_of[i] = 0;
+      delayed_of[i] = 0;
+    end
+    refusals.delete();
+    edges_checked = 0;
+    register_read(REG_STATUS);
+    wait_drained();
+  endtask
+
+  function automatic int watchdog_cycles(string name);
+    case (name)
+      "latency", "idle", "window", "window_limit":    return 20000;
+      "reopen", "deadline_share":                      return 40000;
+      "same_connection", "virus":                      return 30000;
+      "sustained", "config":                           return 40000;
+      "random":                                        return 60000;
+      default:                                         return 120000;
+    endcase
+  endfunction
+
   task automatic finish_run();
-    $display("%s: %0d cycles, %0d events, %0d ACKs (%0d immediate, %0d delayed, %0d window updates, %0d responses), %0d lines, %0d core and %0d coherence resets",
+    $display("%s: %0d cycles, %0d events, %0d ACKs (%0d immediate, %0d delayed, %0d window updates, %0d responses), %0d opens accepted, %0d refused, %0d lines, %0d core and %0d coherence resets",
              test_name, cycle, rx_accepted, model.acks, model.immediate_acks, model.delayed_acks,
-             model.window_updates, model.responses, agent.lines_sent, core_resets, coh_resets);
+             model.window_updates, model.responses, model.opens_accepted, model.opens_refused,
+             agent.lines_sent, core_resets, coh_resets);
     if (model.errors + bench_failures + port_failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1358,20 +1945,12 @@ module oma_tb;
     for (int i = 0; i < 8; i++) void'(rnd());
 
     start_up();
-    case (test_name)
-      "latency":         test_latency();
-      "same_connection": test_same_connection();
-      "sustained":       test_sustained();
-      "virus":           test_virus();
-      "idle":            test_idle();
-      "random":          test_random();
-      "config":          test_config();
-      "window":          test_window();
-      "reset_core":      test_reset(0);
-      "reset_coh":       test_reset(1);
-      "reset_both":      test_reset(2);
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      restart_core();
+      run_test(next_name);
+      test_name = {test_name, " then ", next_name};
+    end
     wait_drained();
     if (!agent.idle()) fail($sformatf("%0d credits at the end, eight expected", agent.credits));
     finish_run();
@@ -1380,15 +1959,14 @@ module oma_tb;
   // WATCHDOG
   initial begin
     string name;
+    string next;
     int    limit;
     if (!$value$plusargs("test=%s", name)) name = "latency";
-    case (name)
-      "latency", "idle", "window":                    limit = 20000;
-      "same_connection", "virus":                      limit = 30000;
-      "sustained", "config":                           limit = 40000;
-      "random":                                        limit = 60000;
-      default:                                         limit = 120000;
-    endcase
+    limit = watchdog_cycles(name);
+    if ($value$plusargs("then=%s", next)) begin
+      limit += watchdog_cycles(next);
+      name = {name, " then ", next};
+    end
     repeat (limit) @(posedge core_clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", name, limit));
     finish_run();
