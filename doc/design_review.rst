@@ -6,7 +6,9 @@ the plan alone, by working concrete cases through it. Findings 1 to 9 come
 from that review, and each was fixed in the plan before the specification
 was written. Findings 10 and 11 were found afterwards, while the
 specification was derived, and 12 and 13 in the first layout and sign-off
-runs. None of these four has been through a review.
+runs. None of these four has been through a review. Findings 14 to 16 come
+from a second review of the plan, which worked cases through it by reading.
+Each case was then added to the testbench and run on the design.
 
 The last column names the testbench run (``+test=NAME``) or the flow check
 that covers each finding.
@@ -162,3 +164,50 @@ that covers each finding.
        (sign-off ``slack``), so no delay cells were needed; the advance
        stays open in the pending list.
      - ``make skew-report`` (SRAM advance at SS and FF)
+   * - 14
+     - An old pointer line can reach a reopened connection. Connection 8 is
+       closed with its slot at 0x40100000 and reopened at 0x40000000 with a
+       64 KiB buffer, while a line with the old pointer is still queued. The
+       line is applied after ``OPEN`` and is not stale, so ``consumed`` runs
+       1 MiB ahead of ``rcv_nxt``, used space reads as 0, and the full
+       buffer is advertised however much unread data it holds. The correct
+       pointer is then taken as stale. A core reset alone does the same with
+       the lines left in the snoop FIFO, since eight lines take about 16
+       cycles per bank and an ``OPEN`` can issue a few cycles after
+       ``rx_ready`` rises.
+     - high
+     - ``OPEN`` is applied only when the stored ``consumed`` equals its
+       sequence, and answers with open accepted (kind 4) or open refused
+       (kind 5). The host writes the slot before it opens and retries on
+       kind 5. Closed contexts take every pointer and ``CLOSE`` keeps
+       ``consumed``, so the pointer that ``OPEN`` finds is the newest line's,
+       and no older line can follow it.
+     - ``+test=reopen`` (reopen and core reset with old lines queued,
+       refusal and retry)
+   * - 15
+     - In the plan, deadline forwarding is qualified by the earlier update's
+       deadline write, and an update whose row is forwarded skips its read.
+       An out-of-order segment on connection 0 writes no deadline, so the
+       in-order segment two cycles behind it skips the read, takes no
+       forwarded row, and merges its entry into whatever the read port
+       returned, the sweep's row in that cycle. The delayed ACK armed on
+       connection 2048, which shares the row, is lost.
+     - high
+     - Already handled in the specification (Bank pipeline, Same-connection
+       loop and forwarding). Every data and timer update holds its whole
+       deadline row from issue to write and passes it on whether or not it
+       changes it, and a read is skipped only for a row that such an update
+       holds.
+     - ``+test=deadline_share`` (shared row, A and B stepped through the
+       sweep period and both phases)
+   * - 16
+     - The plan sets no upper bound on the advertised window. With
+       ``wscale`` 0 and an empty 64 KiB buffer the window is 65,536, whose
+       low 16 bits are 0, so the peer sees a closed window until its persist
+       timer fires. A 2 MiB buffer with ``wscale`` 5 does the same.
+     - high
+     - Already handled in the Interface specification (ACK descriptor). The
+       window field is ``min(rcv_wnd >> wscale, 65535)``. Where the field
+       saturates, the edge kept in ``rcv_wnd`` lies beyond the advertised
+       one, but never beyond the free space of the buffer.
+     - ``+test=window_limit`` (both buffers, field value checked directly)
