@@ -160,9 +160,11 @@ that covers each finding.
        their clock arrives within about 8 ps of the registers' mean instead
        of the planned 30 ps early at FF.
      - low
-     - None yet. Hold into the SRAMs is met at FF without the advance
-       (sign-off ``slack``), so no delay cells were needed; the advance
-       stays open in the pending list.
+     - None yet. Four ways of building it were tried (run record SRAM clock
+       advance trials), and none reached 30 ps at FF over all 24 SRAMs
+       without delaying every register. Hold into the SRAMs is met by hold
+       buffers (sign-off ``slack``), and the advance stays open in the
+       pending list.
      - ``make skew-report`` (SRAM advance at SS and FF)
    * - 14
      - An old pointer line can reach a reopened connection. Connection 8 is
