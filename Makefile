@@ -51,7 +51,7 @@ include tools/power.mk
 SIGNOFF_JOBS ?= 8
 
 signoff-ci: sram-power-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 
 early: $(BUILD)/pnr/place.def sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
