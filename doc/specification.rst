@@ -711,6 +711,12 @@ Verification
   and both together in mid-traffic and from a random start state, the
   latency and same-connection figures, the sustained load and the virus and
   idle activity for power.
+- Directed runs cover the cases of the design review: reopening a connection
+  while old pointer lines are still queued or left by a core reset
+  (``reopen``), two connections that share a deadline row with updates
+  stepped through the sweep period (``deadline_share``), and the window field
+  at its 65,535 limit (``window_limit``). Sign-off takes at most twelve bench
+  runs, so each follows an existing run after a core reset (``+then=NAME``).
 - Mutants of the RTL are run against the bench from its first passing
   landing, and line and branch coverage is measured from RTL freeze.
 - The bench runs on the synthesized and the final netlist.
