@@ -5,9 +5,12 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 
 # READ ROUTED DESIGN
-# The ECO runs once at the slow corner for setup, slew and hold, and once at
-# the fast corner for hold, each session with one corner's libraries.
-set corner $::env(ECO_CORNER)
+# The ECO runs once at the slow corner for setup, slew and hold, and then
+# with the slow and fast corners together. Hold buffers for the fast corner
+# then go where the slow corner's setup has room, and not onto the register
+# pin of a port path that is short at one end and long at the other.
+set corners $::env(ECO_CORNERS)
+set corner [lindex $corners end]
 source $flow_dir/libraries.tcl
 read_db $results_dir/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1

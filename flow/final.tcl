@@ -26,6 +26,7 @@ write_verilog -include_pwr_gnd $results_dir/final_pg.v
 # EXTRACTED TIMING AT THE SLOW CORNER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final_ss.spef
+read_spef $results_dir/final_ss.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

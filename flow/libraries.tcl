@@ -1,15 +1,31 @@
 # LIBERTY BY CORNER
+# A session reads one corner's libraries. A session that repairs for several
+# corners at once sets corners, and each library is read under its corner.
 if {![info exists corner]} {
   set corner SS
 }
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set platform_dir $::env(PLATFORM_DIR)
 set liberty_dir $platform_dir/lib/NLDM
-foreach vt $vt_library_names {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty $file
+foreach library_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $library_corner]
+  }
+  foreach vt $vt_library_names {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      # One group can have a later release beside the kit's own (SIMPLE RVT at
+      # FF). Sign-off times with the kit's release, the earliest, so that one is
+      # read alone.
+      set releases [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*.lib*]]
+      read_liberty {*}$corner_option [lindex $releases 0]
     }
   }
+  read_liberty {*}$corner_option $liberty_dir/$context_master.lib
+  read_liberty {*}$corner_option $liberty_dir/$deadline_master.lib
 }
-read_liberty $liberty_dir/$context_master.lib
-read_liberty $liberty_dir/$deadline_master.lib
