@@ -87,9 +87,9 @@ $(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SD
 eco: $(PNR_DIR)/eco.odb
 
 $(PNR_DIR)/eco.odb: $(call stamp,eco,flow/eco.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha
-	$(call pnr_stage,eco,ECO_CORNER=SS ECO_INPUT=route ECO_OUTPUT=eco_slow)
+	$(call pnr_stage,eco,ECO_CORNERS=SS ECO_INPUT=route ECO_OUTPUT=eco_slow)
 	mv $(PNR_DIR)/eco.log $(PNR_DIR)/eco_slow.log
-	$(call pnr_stage,eco,ECO_CORNER=FF ECO_INPUT=eco_slow ECO_OUTPUT=eco)
+	$(call pnr_stage,eco,ECO_CORNERS="SS FF" ECO_INPUT=eco_slow ECO_OUTPUT=eco)
 	grep -E '^worst slack|^tns' $(PNR_DIR)/eco.log | tail -n 3
 
 $(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/eco.odb.sha
