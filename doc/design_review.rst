@@ -160,7 +160,7 @@ that covers each finding.
        their clock arrives within about 8 ps of the registers' mean instead
        of the planned 30 ps early at FF.
      - low
-     - None yet. Four ways of building it were tried (run record SRAM clock
+     - None yet. Seven ways of building it were tried (run record SRAM clock
        advance trials), and none reached 30 ps at FF over all 24 SRAMs
        without delaying every register. Hold into the SRAMs is met by hold
        buffers (sign-off ``slack``), and the advance stays open in the

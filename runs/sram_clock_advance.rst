@@ -5,7 +5,7 @@ The plan hangs the SRAM clock pins early on the ``core_clk`` tree, at least
 30 ps ahead of the registers' mean at FF (about 60 ps at SS), so that the
 SRAMs' 50 ps input hold is met without delay cells. The clock tree stage
 builds them as ordinary sinks, and the advance of the first layout is -6 to
-10 ps. We tried four ways of building it on the placed database of commit
+10 ps. We first tried four ways of building it on the placed database of commit
 ``74e1e39``. Each trial ran the clock tree stage alone from an edit of
 ``flow/cts.tcl`` or of the SRAM Liberty that the stage reads, and none of
 these edits is committed.
@@ -39,12 +39,40 @@ run                         register mean  advance at SS   advance at FF  tree b
   wire that is left to one stage eats much of the stage that was saved. The
   spread over the 24 SRAMs grows to 30 to 75 ps at SS.
 
+A branch of their own
+---------------------
+
+Three more trials, on the placed database of commit ``664abf8``, gave the
+SRAMs of each bank a branch of their own from the bank's clock gate, built
+after the tree and before its repairs.
+
+==============================  =============  ==============  ===============  ========
+run                             register mean  advance at SS   advance at FF    setup SS
+                                at SS (ps)     (ps)            (ps)             (ps)
+==============================  =============  ==============  ===============  ========
+``cts_base_664abf8``            402.8          -7.5 to 11.2    -7.4 to 7.7      +7.8
+``cts_branch_x12``              424.0          48.3 to 82.6    18.3 to 44.9     +10.6
+``cts_branch_x2_x12``           407.5          13.8 to 49.2    1.1 to 28.2      +1.9
+``cts_branch_direct``           407.5          -90.9 to 44.8   -115.2 to 15.8   +18.5
+==============================  =============  ==============  ===============  ========
+
+- ``cts_branch_x12`` hangs one BUFx12f beside the clock gate and moves the
+  SRAMs' leaf buffers onto it. The gate is an ICGx1 and already drives its
+  bank's root buffer, and the added load made every register of the bank
+  about 21 ps later, so the register spread grew to 50 ps.
+- ``cts_branch_x2_x12`` puts a BUFx2 first, which keeps the registers where
+  they were, but the extra stage takes most of the advance back.
+- ``cts_branch_direct`` drives the SRAM clock pins from that chain with no
+  leaf buffers. Some SRAM clocks then arrived up to 91 ps late, after the
+  stage's slew repair had buffered the long branch nets.
+
 On the first layout 310 of the 2,584 SRAM input pins are driven by buffers,
 most of them hold buffers, and the worst hold into an SRAM at FF is
 +14.9 ps. The worst setup into an SRAM at SS is +96.5 ps, so the SS budget
 would allow the advance.
 
 We keep the tree as built. The advance stays open in the pending list, and
-the hold into the SRAMs is met by hold buffers at every corner. A tree that
-gives the SRAMs a branch of their own from each bank's clock gate would be
-the next thing to try.
+the hold into the SRAMs is met by hold buffers at every corner. A stronger
+clock gate per bank (the design's wrapper instantiates ICGx1), or a branch
+whose buffers are sized and placed by distance to each SRAM, would be the
+next things to try.
