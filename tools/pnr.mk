@@ -24,7 +24,7 @@ endef
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
-images: $(PNR_DIR)/placed.png
+images: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
 # Both stages leave scan_en and test_mode free, so that shift paths are timed.
 $(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha
@@ -65,10 +65,15 @@ check_floorplan_faults: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
 		echo "$$fault: rejected as expected"; \
 	done
 
-# PICTURE
+# PICTURES
+# The routed picture is the one in the README (doc/images/layout.png).
 $(PNR_DIR)/placed.png: $(PNR_DIR)/place.def scripts/layout_image.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/place.def IMAGE=$@ klayout -zz -r scripts/layout_image.py \
 		> $(PNR_DIR)/image.log 2>&1 || { tail -n 20 $(PNR_DIR)/image.log; exit 1; }
+
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.def scripts/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def IMAGE=$@ klayout -zz -r scripts/layout_image.py \
+		> $(PNR_DIR)/image_routed.log 2>&1 || { tail -n 20 $(PNR_DIR)/image_routed.log; exit 1; }
 
 # CLOCK TREE TO FINAL
 cts: $(PNR_DIR)/cts.odb
