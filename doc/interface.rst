@@ -162,7 +162,8 @@ Code 11 is never written, and reads as 01. A closed context has ``dack`` =
 00 and every field other than ``consumed`` zero. The init pass that follows a
 core reset writes every context all zero. ``CLOSE`` writes the closed
 context and keeps ``consumed``, which pointer updates go on setting while the
-connection is closed (see "Pointer updates").
+connection is closed (see "Pointer updates"). Each connection also has a
+deadline entry: a valid bit and a 16-bit tick.
 
 ``OPEN`` is applied only when the context's ``consumed`` equals ``seq``,
 whatever the context's state. It then writes ``rcv_nxt`` = ``consumed`` =
@@ -197,8 +198,6 @@ earlier connection.
 An ``OPEN`` accepted on a context that is still open replaces it whole, so a
 delayed ACK that was armed is not sent, and its deadline entry is left for the
 timer to clear.
-
-Each connection also has a deadline entry: a valid bit and a 16-bit tick.
 
 Window
 ------
