@@ -164,8 +164,8 @@ measured from its M9 pin shapes to its cells, with each bump as an ideal
 source. The chip's own drop from the supply to the bumps adds to the block's,
 so the chip's own part must fit in its total limit less the block's 3%.
 The block's virus power and the assumptions behind it are stated in its IR
-report. Sign-off run ``full3`` measured 1.16% per rail at virus power, which
-is 1.4% at 1.2 times that power, so the block uses about half of its own
+report. Sign-off run ``full5`` measured 1.07% at virus power, which is
+1.3% at 1.2 times that power, so the block uses less than half of its own
 allowance.
 
 Scan

@@ -135,7 +135,41 @@ stopped on a copy of the database with one SRAM clock pin cut::
 - Activity comes from one seed. Registers that the idle window never writes
   stay unknown from the start and count as static.
 - The SPEF is the flow's extraction, not sign-off's.
-- At FF the flow's library list reads two versions of the RVT SIMPLE
-  library, and delays come from the later one (``250407``).
+- At FF the flow's library list read two versions of the RVT SIMPLE
+  library, and delays came from the later one (``250407``). From commit
+  ``16432b8`` the flow reads only the kit's own release, as sign-off does.
 - Macro power in the table is the kit's Liberty, read by the flow's library
   list, and is not judged here.
+
+Layout of commit 664abf8
+------------------------
+
+The same scripts ran on the layout of commit ``664abf8`` (RTL of
+``c6101a7``, where ``OPEN`` is checked against the stored pointer), with the
+bench of that commit. The idle and sustained windows start later because the
+bench now opens connections through the host procedure.
+
+====================================  ==============  ========================
+figure                                first layout    layout of ``664abf8``
+====================================  ==============  ========================
+idle standard-cell power (mW)         9.84            10.03
+sustained standard-cell power (mW)    68.55           68.48
+idle over sustained                   14.4%           14.6%
+core_clk skew at SS / FF (ps)         23.7 / 17.7     41.8 / 21.4
+SRAM advance at FF (ps)               -6.2 to 8.5     -5.3 to 9.2
+utilization, floorplan / final        57.0 / 58.6     56.9 / 58.6
+SLVT share of cells                   9.9%            7.5%
+====================================  ==============  ========================
+
+The last lines of ``make power-report`` and ``make skew-report``::
+
+   idle              5.69           0.53     3.81    10.03    18.24
+   sustained        34.90          16.98    16.60    68.48    84.29
+   PASS: idle standard-cell power is 14.6% of sustained, limit 15%
+   SS          21343    397.9     41.8           57.5     24    -6.6 to  13.2
+   FF          21343    220.7     21.4           29.2     24    -5.3 to   9.2
+
+The idle figure is 0.4 points under its limit, so a change that adds
+ungated registers or clock buffers in the always-on logic can break it.
+The skew at SS grew with the new tree, whose builder reported 30.4 ps
+against 19.1 ps before. It stays inside the 60 ps limit.

@@ -79,14 +79,69 @@ have no result here. Of these, ``sdc``, ``constrained`` and
 cannot pass until a run with ``--record`` has written ``runs/signoff.csv``.
 The design is therefore not signed off.
 
-================  =============  =============  =============
-check             full1          full2          full3
-================  =============  =============  =============
-structure         fail           pass           pass
-crossings         fail           pass           pass
-electrical        fail           fail           pass
-slack             pass           fail           pass
-drc               fail           pass           pass
-ir                pass           pass           pass
-clocks and SDC    not reached    not reached    still running
-================  =============  =============  =============
+Fourth run
+----------
+
+Run ``full4`` is the whole sign-off, with ``-j 10`` and ``--record``, on the
+same layout rebuilt from commit ``74e1e39`` (the flow and netlist of
+``b36dd52``). It ran from a separate checkout of that commit, because the
+working copy was changing under it, and there the locked limits could not be
+compared, so ``lock`` reported N/A and the run does not count as a
+sign-off. Every other check finished, and all passed::
+
+   PASS  slack        36 of 36 items passed, 487 s
+   PASS  exceptions   3 of 3 items passed, 4110 s
+   PASS  clocks       16 of 16 items passed, 4111 s
+   PASS  constrained  19 of 19 items passed, 4111 s
+   PASS  sdc          23 of 23 items passed, 4112 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The constraint checks took 68 minutes. Each of ``sdc``, ``constrained`` and
+``exceptions`` waits for one single-threaded session per mode at SS that
+visits every port before and after the constraints are read, which is why
+``full3`` had not reached them after 33 minutes. The figures it wrote are
+not kept, since the design changed after it.
+
+Fifth run
+---------
+
+Run ``full5`` is the whole sign-off, with ``-j 10`` and ``--record``, in the
+project's own checkout at commit ``664abf8``. Its layout is the first one with
+the RTL of ``c6101a7`` (``OPEN`` checked against the stored pointer) and
+with the second ECO pass run at the slow and fast corners together. An
+earlier build of this RTL with the fast-corner pass alone had ended at
+-2.4 ps of setup at SS in the flow's own extracted timing, on an input path
+whose register pin had taken two fast-corner hold buffers, and was not
+signed off. The run gave SIGNOFF PASS::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 560 s
+   PASS  ir           2 of 2 items passed, 1107 s
+   PASS  mutants      2 of 2 items passed, 1535 s
+   PASS  drc          3 of 3 items passed, 1552 s
+   PASS  clocks       16 of 16 items passed, 3743 s
+   PASS  sdc          23 of 23 items passed, 3743 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=95642 die_area_um2=73934 core_area_um2=72740 cell_area_um2=17164
+            power_mw=193.45 period_ns=0.8 setup_slack_ns=0.029137 hold_slack_ns=0.007034 ...
+   SIGNOFF PASS oldmeldrum_ack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its report also gives an IR drop of 1.07% (7.5 mV), ``core_clk`` skew of
+36.5 ps, port skew of 11.6 ps and a largest clock slew of 29.5 ps. The
+figure record ``runs/signoff.csv`` was written by this run, and later runs
+compare against it. The mutant survivors are the two power-saving enables
+stuck at 1 and ``turn_snoop`` inverted, as listed in the README.
+
+================  =============  =============  =============  =============  =============
+check             full1          full2          full3          full4          full5
+================  =============  =============  =============  =============  =============
+structure         fail           pass           pass           pass           pass
+crossings         fail           pass           pass           pass           pass
+electrical        fail           fail           pass           pass           pass
+slack             pass           fail           pass           pass           pass
+drc               fail           pass           pass           pass           pass
+ir                pass           pass           pass           pass           pass
+clocks and SDC    not reached    not reached    still running  pass           pass
+lock              pass           pass           pass           not compared   pass
+================  =============  =============  =============  =============  =============
