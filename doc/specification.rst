@@ -417,7 +417,9 @@ The 256x128 and 256x34 clock pins hang on the register tree early, so that
 the SRAMs' 50 ps hold is met without delay cells. The advance comes from
 buffer delay, which at FF is about half of its SS value, so we set it at FF
 (at least 30 ps, about 60 ps at SS) and check the SS setup of the paths into
-the SRAMs with it. Reads gain the same advance.
+the SRAMs with it. Reads gain the same advance. The layout does not have it
+yet: the tree builds the SRAM clock pins as ordinary sinks, and hold into
+the SRAMs is met by hold buffers (design review, finding 13).
 
 Skew is at most 60 ps over register clock pins. The SRAM clock pins are left
 out of it, and their advance is reported beside it at both corners.
