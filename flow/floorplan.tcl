@@ -22,7 +22,8 @@ set_dont_use $dont_use_cells
 # Swapped before sizing, so that the outline counts the scan flops.
 source $flow_dir/scan_swap.tcl
 
-# OUTLINE FROM MEASURED AREA
+# OUTLINE
+# The die is fixed in the settings. The areas are measured for the report.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -43,17 +44,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set core_sites [expr {int(ceil(sqrt($core_target * $floorplan_aspect) / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_rows [expr {int(ceil($core_target / $core_width / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
-set die_width [expr {$core_urx + $core_margin}]
-set die_height [expr {$core_ury + $core_margin}]
 utl::info FLW 20 [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%." \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]

@@ -5,8 +5,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL*}   ;# sca
 set thread_count 8
 
 # FLOORPLAN
-set floorplan_utilization 0.57
-set floorplan_aspect 1.5                ;# core width over height
+# The outline is frozen with the RTL at 3:2 and 57% of the frozen netlist's
+# cell and macro area. Later netlists land in it as they are.
+set die_width 332.316                   ;# 6,114 sites of core, 332.32 um rounded
+set die_height 222.48
 set core_margin 1.08                    ;# die edge to core, four rows
 set site_name asap7sc7p5t
 set strip_width 14.0                    ;# west and east strips

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 EDGE_TOLERANCE = 0.05  # um, a macro grid step
-UTILIZATION_TOLERANCE = 2.0  # percentage points
+OUTLINE_TOLERANCE = 0.0005  # um, half a database unit
 CHAIN_BALANCE = 0.10
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -215,13 +215,25 @@ def check_utilization(check, design, lef, settings):
             area["cells"] += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * (area["cells"] + area["macros"]) / core_area
-    target = 100 * float(settings["floorplan_utilization"])
-    check.figure("core_um", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}")
+    check.figure("core_um", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}")
     check.figure("cell_area_um2", f"{area['cells']:.0f}")
     check.figure("macro_area_um2", f"{area['macros']:.0f}")
     check.figure("utilization_pct", f"{utilization:.1f}")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        check.miss(f"utilization is {utilization:.1f}%, the floorplan's target is {target:.0f}%")
+    margin = float(settings["core_margin"])
+    expected = (margin, margin, float(settings["die_width"]) - margin, float(settings["die_height"]) - margin)
+    if any(abs(value - target) > OUTLINE_TOLERANCE for value, target in zip(core, expected)):
+        check.miss("core is ({:.3f}, {:.3f}) ({:.3f}, {:.3f}), the frozen outline's is ({:.3f}, {:.3f}) ({:.3f}, {:.3f})"
+                   .format(*core, *expected))
+
+
+# The die is frozen with the RTL, and every DEF of the flow must keep it.
+def check_die(check, design, settings, stage):
+    die = [value / design["dbu"] for value in design["die"]]
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    check.figure(f"die_um_{stage}", f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
+    if die[0] != 0 or die[1] != 0 or abs(die[2] - width) > OUTLINE_TOLERANCE or abs(die[3] - height) > OUTLINE_TOLERANCE:
+        check.miss(f"die of the {stage} DEF is ({die[0]:.3f}, {die[1]:.3f}) ({die[2]:.3f}, {die[3]:.3f}), "
+                   f"the frozen outline is {width:.3f} x {height:.3f} um")
 
 
 def lef_row_height(design, lef):
@@ -548,8 +560,10 @@ def main():
     check = Check()
 
     floorplan = read_def(arguments.floorplan)
+    check_die(check, floorplan, settings, "floorplan")
     check_utilization(check, floorplan, lef, settings)
     placed = read_def(arguments.placed)
+    check_die(check, placed, settings, "placed")
     placed["core"] = floorplan["core"]
     check_macros(check, placed, lef, settings)
     check_pins(check, placed, settings)

@@ -10,6 +10,8 @@ CASES = {
     "macro_overlap": "overlap",
     # A receive pin moved from the west edge to the north edge.
     "pin_side": "on the north edge",
+    # The die grown by 10 um to the east.
+    "die_size": "frozen outline",
 }
 
 
@@ -27,6 +29,11 @@ def move_pin(text):
     return pattern.sub(lambda match: f"{match[1]}( {die[2] // 3} {die[3]} ) S", text, count=1)
 
 
+def grow_die(text):
+    return re.sub(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                  lambda match: f"DIEAREA ( 0 0 ) ( {int(match[1]) + 10000} {match[2]} )", text, count=1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=sorted(CASES))
@@ -34,7 +41,7 @@ def main():
     parser.add_argument("output")
     arguments = parser.parse_args()
     text = Path(arguments.placed).read_text()
-    changed = move_macro(text) if arguments.case == "macro_overlap" else move_pin(text)
+    changed = {"macro_overlap": move_macro, "pin_side": move_pin, "die_size": grow_die}[arguments.case](text)
     if changed == text:
         raise SystemExit(f"case {arguments.case} changed nothing in {arguments.placed}")
     Path(arguments.output).write_text(changed)
