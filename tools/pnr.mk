@@ -51,7 +51,7 @@ check_floorplan: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
 
 # Each case plants one fault in the placed DEF, and the check must fail on it
 # with the case's message.
-PNR_FAULTS := macro_overlap pin_side
+PNR_FAULTS := macro_overlap pin_side die_size
 
 check_floorplan_faults: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
 	@mkdir -p $(PNR_DIR)/faults
