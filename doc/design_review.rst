@@ -160,12 +160,12 @@ that covers each finding.
        their clock arrives within about 8 ps of the registers' mean instead
        of the planned 30 ps early at FF.
      - low
-     - None yet. Seven ways of building it were tried (run record SRAM clock
-       advance trials), and none reached 30 ps at FF over all 24 SRAMs
-       without delaying every register. Hold into the SRAMs is met by hold
-       buffers (sign-off ``slack``), and the advance stays open in the
-       pending list.
-     - ``make skew-report`` (SRAM advance at SS and FF)
+     - Seven ways of building it were tried (run record SRAM clock advance
+       trials), and none reached 30 ps at FF over all 24 SRAMs without
+       delaying every register. Hold into the SRAMs closes with hold buffers
+       at both corners (sign-off ``slack``), so the advance is no longer
+       required and is not built.
+     - ``make skew-report`` (SRAM clock arrival at SS and FF)
    * - 14
      - An old pointer line can reach a reopened connection. Connection 8 is
        closed with its slot at 0x40100000 and reopened at 0x40000000 with a

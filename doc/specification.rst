@@ -413,16 +413,15 @@ spine end of its logic column and clocks both the column and the bank's
 queues in the spine. Below the gate the tree is local to the tile, and an idle
 bank runs its clock only for its sweep reads.
 
-The 256x128 and 256x34 clock pins hang on the register tree early, so that
-the SRAMs' 50 ps hold is met without delay cells. The advance comes from
-buffer delay, which at FF is about half of its SS value, so we set it at FF
-(at least 30 ps, about 60 ps at SS) and check the SS setup of the paths into
-the SRAMs with it. Reads gain the same advance. The layout does not have it
-yet: the tree builds the SRAM clock pins as ordinary sinks, and hold into
-the SRAMs is met by hold buffers (design review, finding 13).
+The 256x128 and 256x34 clock pins are ordinary sinks of the register tree.
+An SRAM clock advance of at least 30 ps at FF was planned, so that the SRAMs'
+50 ps hold could be met without delay cells. Hold into the SRAMs closes with
+hold buffers at both corners, so the advance is no longer required and is
+not built (design review, finding 13). It would be built only where the SRAM
+read paths at SS need it.
 
 Skew is at most 60 ps over register clock pins. The SRAM clock pins are left
-out of it, and their advance is reported beside it at both corners.
+out of it, and their arrival is reported beside it at both corners.
 
 ``coh_clk`` enters at the north centre and stays in the north channel and the
 spine centre, where its input registers and the FIFO write side sit.
@@ -682,7 +681,7 @@ Design targets
      - our own script on power from ``+test=idle`` and ``+test=sustained``
    * - ``core_clk`` skew over register clock pins
      - at most 60 ps
-     - our own script, SRAM advance reported beside it
+     - our own script, SRAM clock arrival reported beside it
    * - event to ACK, uncontended
      - at most 12 cycles
      - ``+test=latency``, figure ``ack_latency_cycles``

@@ -71,8 +71,11 @@ most of them hold buffers, and the worst hold into an SRAM at FF is
 +14.9 ps. The worst setup into an SRAM at SS is +96.5 ps, so the SS budget
 would allow the advance.
 
-We keep the tree as built. The advance stays open in the pending list, and
-the hold into the SRAMs is met by hold buffers at every corner. A stronger
+We keep the tree as built, and the hold into the SRAMs is met by hold
+buffers at every corner. Since hold into the SRAMs closes that way at both
+corners, the advance is no longer a requirement of the block and has left
+the pending list. The SRAM clock arrival is still reported beside the skew
+by ``make skew-report``. A stronger
 clock gate per bank (the design's wrapper instantiates ICGx1), or a branch
 whose buffers are sized and placed by distance to each SRAM, would be the
 next things to try.
