@@ -50,20 +50,20 @@ include tools/power.mk
 # SIGN-OFF
 SIGNOFF_JOBS ?= 8
 
-signoff-ci: sram-power-views
+signoff-ci: sram-power-views sram-corner-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 
-early: $(BUILD)/pnr/place.def sram-power-views
+early: $(BUILD)/pnr/place.def sram-power-views sram-corner-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-signoff-quick: sram-power-views
+signoff-quick: sram-power-views sram-corner-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick -j $(SIGNOFF_JOBS)
 
 # The whole sign-off on the routed design, then the project's own checks of
 # the targets that the command does not measure.
 SIGNOFF_OWN := scan-sim four-state vt-share skew-report power-report utilization
 
-signoff: sram-power-views gds views
+signoff: sram-power-views sram-corner-views gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
 	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; exit $$status
 
@@ -95,11 +95,41 @@ vt-share-fault:
 	if python3 scripts/vt_share.py tests/cases/slvt_heavy.def; then \
 		echo "the threshold check passed an SLVT-heavy netlist"; exit 1; fi
 
+# SRAM CORNER VIEWS
+# Each reference library is the kit's earliest release of its group.
+reference_liberty = $(foreach group,INVBUF SEQ,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_$(1)_nldm_2*.lib*))))
+REFERENCE_SS := $(call reference_liberty,SS)
+REFERENCE_TT := $(call reference_liberty,TT)
+REFERENCE_FF := $(call reference_liberty,FF)
+SRAM_TYPICAL := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+SRAM_CORNER_VIEWS := $(foreach corner,ss ff,$(patsubst %.lib,$(BUILD)/views/%_$(corner).lib,$(notdir $(SRAM_TYPICAL))))
+
+.PHONY: sram-corner-views sram-corner-views-fault
+
+sram-corner-views: $(SRAM_CORNER_VIEWS)
+
+$(SRAM_CORNER_VIEWS) &: $(SRAM_TYPICAL) $(REFERENCE_SS) $(REFERENCE_TT) $(REFERENCE_FF) scripts/sram_corner_view.py
+	python3 scripts/sram_corner_view.py $(SRAM_TYPICAL) --slow $(REFERENCE_SS) --typical $(REFERENCE_TT) \
+		--fast $(REFERENCE_FF) --out $(BUILD)/views
+
+# The generator must refuse a view that it wrote, and corner libraries given
+# the wrong way round.
+sram-corner-views-fault: $(SRAM_CORNER_VIEWS)
+	@mkdir -p $(BUILD)/views/fault
+	@if python3 scripts/sram_corner_view.py $(BUILD)/views/fakeram_256x128_ss.lib --slow $(REFERENCE_SS) \
+		--typical $(REFERENCE_TT) --fast $(REFERENCE_FF) --out $(BUILD)/views/fault; then \
+		echo "the generator took its own slow view as a typical view"; exit 1; fi
+	@if python3 scripts/sram_corner_view.py $(SRAM_TYPICAL) --slow $(REFERENCE_FF) \
+		--typical $(REFERENCE_TT) --fast $(REFERENCE_SS) --out $(BUILD)/views/fault; then \
+		echo "the generator took fast libraries as slow ones"; exit 1; fi
+	@echo "rejected as expected"
+
 # CI
 CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults early final \
               flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
               equiv-final scan-sim scan-sim-fault four-state four-state-fault \
-              skew-report skew-report-fault utilization utilization-fault sram-power-views-fault
+              skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
+              sram-corner-views-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)

@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are characterized at the typical corner only, so their delays take a 10% derate.
+# The SRAMs' slow and fast views are scaled from a typical one, so their delays keep a 10% derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
 

@@ -12,6 +12,10 @@ if {[llength $corners] > 1} {
 }
 set platform_dir $::env(PLATFORM_DIR)
 set liberty_dir $platform_dir/lib/NLDM
+set sram_view_dir [file normalize [file join [file dirname [info script]] .. build views]]
+if {[info exists ::env(SRAM_VIEW_DIR)]} {
+  set sram_view_dir $::env(SRAM_VIEW_DIR)
+}
 foreach library_corner $corners {
   set corner_option {}
   if {[llength $corners] > 1} {
@@ -26,6 +30,14 @@ foreach library_corner $corners {
       read_liberty {*}$corner_option [lindex $releases 0]
     }
   }
-  read_liberty {*}$corner_option $liberty_dir/$context_master.lib
-  read_liberty {*}$corner_option $liberty_dir/$deadline_master.lib
+
+  # The kit's SRAM views are typical only. At SS and FF the flow reads views
+  # scaled from them (make sram-corner-views), whose figures are estimates.
+  foreach master [list $context_master $deadline_master] {
+    if {$library_corner == "TT"} {
+      read_liberty {*}$corner_option $liberty_dir/$master.lib
+    } else {
+      read_liberty {*}$corner_option $sram_view_dir/${master}_[string tolower $library_corner].lib
+    }
+  }
 }

@@ -22,16 +22,18 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 # At the typical corner, where power is taken, each SRAM is read from a view
 # without internal power, so that the stated SRAM figure under [power] is its
-# whole dynamic power. The views are built by make sram-power-views.
+# whole dynamic power (make sram-power-views). The slow and fast views are
+# scaled from the kit's typical one by the ratios of the kit's own cells
+# (make sram-corner-views), and their figures are estimates.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
-lib = { typical = "build/views/fakeram_256x128.lib" }
+lib = { slow = "build/views/fakeram_256x128_ss.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
-lib = { typical = "build/views/fakeram7_256x34.lib" }
+lib = { slow = "build/views/fakeram7_256x34_ss.lib", typical = "build/views/fakeram7_256x34.lib", fast = "build/views/fakeram7_256x34_ff.lib" }
 
 # SCAN
 [[inserted]]
