@@ -11,7 +11,9 @@ PNR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 
 PNR_SHIFT_SDC ?= constraints/shift.sdc
-PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) RESULTS_DIR=$(PNR_DIR)
+# Every stage reads the SRAMs' slow and fast views, so each depends on their content.
+PNR_SRAM_SHA := $(foreach corner,ss ff,$(BUILD)/views/fakeram_256x128_$(corner).lib.sha $(BUILD)/views/fakeram7_256x34_$(corner).lib.sha)
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEW_DIR=$(BUILD)/views NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) RESULTS_DIR=$(PNR_DIR)
 
 # laypnr ends with 1 on a script error; its log is kept and its tail shown.
 define pnr_stage
@@ -27,11 +29,11 @@ place: $(PNR_DIR)/place.odb
 images: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
 # Both stages leave scan_en and test_mode free, so that shift paths are timed.
-$(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha
+$(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,floorplan,)
 	grep -E 'FLW-00(12|20|28)' $(PNR_DIR)/floorplan.log
 
-$(PNR_DIR)/place.odb: $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/floorplan.odb.sha
+$(PNR_DIR)/place.odb: $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/floorplan.odb.sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,place,)
 	grep -E '^worst slack|^tns|FLW-0055' $(PNR_DIR)/place.log
 
@@ -81,23 +83,23 @@ route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/cts.odb: $(call stamp,cts,flow/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)) $(PNR_DIR)/place.odb.sha
+$(PNR_DIR)/cts.odb: $(call stamp,cts,flow/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)) $(PNR_DIR)/place.odb.sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,cts,)
 	grep -E '^worst slack|^tns' $(PNR_DIR)/cts.log | tail -n 3
 
-$(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/cts.odb.sha
+$(PNR_DIR)/route.odb: $(call stamp,route,flow/route.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/cts.odb.sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,route,)
 	grep -E '^worst slack|^tns|DRT-|GRT-0' $(PNR_DIR)/route.log | tail -n 12
 
 eco: $(PNR_DIR)/eco.odb
 
-$(PNR_DIR)/eco.odb: $(call stamp,eco,flow/eco.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha
+$(PNR_DIR)/eco.odb: $(call stamp,eco,flow/eco.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/route.odb.sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,eco,ECO_CORNERS=SS ECO_INPUT=route ECO_OUTPUT=eco_slow)
 	mv $(PNR_DIR)/eco.log $(PNR_DIR)/eco_slow.log
 	$(call pnr_stage,eco,ECO_CORNERS="SS FF" ECO_INPUT=eco_slow ECO_OUTPUT=eco)
 	grep -E '^worst slack|^tns' $(PNR_DIR)/eco.log | tail -n 3
 
-$(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/eco.odb.sha
+$(PNR_DIR)/final.def: $(call stamp,final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_DIR)/eco.odb.sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,final,)
 
 # The stream-out merges the cells' layouts with KLayout; the SRAMs have none.

@@ -24,13 +24,15 @@ comma := ,
 RTL_FILES ?= rtl/oma_pkg.sv $(filter-out rtl/oma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
+# The SRAMs are timed from their slow views, scaled from the kit's typical one.
+SYNTH_SRAM_VIEWS := $(BUILD)/views/fakeram_256x128_ss.lib $(BUILD)/views/fakeram7_256x34_ss.lib
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
 	$(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	$(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_256x34.lib
+	$(SYNTH_SRAM_VIEWS)
 
 SYNTH_SETTINGS := BANKS=$(BANKS) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATING=$(SYNTH_CLOCK_GATING):$(SYNTH_CLOCK_GATE_BITS) RESERVE=$(SYNTH_SETUP_RESERVE)
 
@@ -43,9 +45,10 @@ $(SYNTH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_DIR)/oldmeldrum_ack.v: $(call stamp,synth,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)) $(SYNTH_DIR)/settings
+$(SYNTH_DIR)/oldmeldrum_ack.v: $(call stamp,synth,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)) $(SYNTH_DIR)/settings \
+		$(addsuffix .sha,$(SYNTH_SRAM_VIEWS))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SRAM_VIEWS='$(SYNTH_SRAM_VIEWS)' SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_SETUP_RESERVE=$(SYNTH_SETUP_RESERVE) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(BANKS) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }

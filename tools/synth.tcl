@@ -4,7 +4,8 @@ set platform $::env(PLATFORM_DIR)
 set vts $::env(SYNTH_VT)
 
 # LIBRARIES
-# Cells in ps and fF come first because the first library sets the units, and the SRAMs come last.
+# Cells in ps and fF come first because the first library sets the units, and the SRAMs come last,
+# from their slow views.
 set lib_dir $platform/lib/NLDM
 foreach vt $vts {
     read_liberty [list \
@@ -14,7 +15,7 @@ foreach vt $vts {
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x34.lib]
+read_liberty $::env(SYNTH_SRAM_VIEWS)
 
 set lef_dir $platform/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
