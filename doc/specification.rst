@@ -540,11 +540,12 @@ Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only power. Supply enters through
-bumps on a 50 um checkerboard centred at (25 + 50i, 25 + 50j) um from the die
-origin, VDD where i + j is even. Over 320 x 214 um that is six columns and
-four rows, 12 VDD and 12 VSS bumps. The east 45 um and the north 39 um lie
-beyond the last bump column and row, so the east strip with the output
-register is a likely hot spot.
+bumps on a 50 um checkerboard, VDD where i + j is even. The array is centred
+on the die, so over 332.316 x 222.48 um it has seven columns and five rows at
+(16.16 + 50i, 11.24 + 50j) um from the die origin, 18 VDD and 17 VSS bumps.
+An array started at (25, 25) um would fit only six columns and four rows and
+leave 57 um on the east and 47 um on the north that no bump reaches, which
+the first IR estimate showed as its worst drop.
 
 - Each bump lands on a 20 um square pad of the block. The kit limits M9 to
   2 um of width, so the pad is drawn as its own rail's 1.6 um M9 straps

@@ -77,11 +77,15 @@ set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 foreach {net volts parity} [list $power_net $virus_supply 0 $ground_net 0.0 1] {
   set file [open $results_dir/ir_sources_$net.txt w]
-  for {set i 0} {$bump_offset + $i * $bump_pitch + $bump_size / 2 <= $die_width} {incr i} {
-    for {set j 0} {$bump_offset + $j * $bump_pitch + $bump_size / 2 <= $die_height} {incr j} {
+  set bump_columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+  set bump_rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+  set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+  set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+  for {set i 0} {$i < $bump_columns} {incr i} {
+    for {set j 0} {$j < $bump_rows} {incr j} {
       if {($i + $j) % 2 == $parity} {
-        puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {$bump_offset + $i * $bump_pitch}] \
-          [expr {$bump_offset + $j * $bump_pitch}] $bump_size $volts]
+        puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {$bump_x0 + $i * $bump_pitch}] \
+          [expr {$bump_y0 + $j * $bump_pitch}] $bump_size $volts]
       }
     }
   }

@@ -6,6 +6,8 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # BUMP PADS
 # Each bump lands on a 20 um M9 pin shape. VDD sits where i + j is even.
+# The array is centred on the die, so the margin left by a die that is not a
+# whole number of pitches is shared by opposite edges.
 set bump_layer [[[ord::get_db] getTech] findLayer M9]
 set power_term [odb::dbBTerm_create [$block findNet $power_net] $power_net]
 set ground_term [odb::dbBTerm_create [$block findNet $ground_net] $ground_net]
@@ -14,11 +16,15 @@ foreach term [list $power_term $ground_term] {
   $term setIoType INOUT
 }
 set bump_half [expr {$bump_size / 2}]
+set bump_columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_count 0
-for {set i 0} {$bump_offset + $i * $bump_pitch + $bump_half <= $die_width} {incr i} {
-  for {set j 0} {$bump_offset + $j * $bump_pitch + $bump_half <= $die_height} {incr j} {
-    set x [expr {$bump_offset + $i * $bump_pitch}]
-    set y [expr {$bump_offset + $j * $bump_pitch}]
+for {set i 0} {$i < $bump_columns} {incr i} {
+  for {set j 0} {$j < $bump_rows} {incr j} {
+    set x [expr {$bump_x0 + $i * $bump_pitch}]
+    set y [expr {$bump_y0 + $j * $bump_pitch}]
     set term [expr {($i + $j) % 2 == 0 ? $power_term : $ground_term}]
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin $bump_layer \
@@ -28,7 +34,8 @@ for {set i 0} {$bump_offset + $i * $bump_pitch + $bump_half <= $die_width} {incr
     incr bump_count
   }
 }
-utl::info FLW 40 "Placed $bump_count bump pads."
+utl::info FLW 40 [format "Placed %d bump pads, %d x %d from (%.2f, %.2f) um." \
+  $bump_count $bump_columns $bump_rows $bump_x0 $bump_y0]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE

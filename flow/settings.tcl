@@ -43,7 +43,6 @@ set supply_layers {M8 M9}
 
 # POWER
 set bump_pitch 50.0
-set bump_offset 25.0
 set bump_size 20.0
 set power_net VDD
 set ground_net VSS
