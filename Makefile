@@ -124,12 +124,79 @@ sram-corner-views-fault: $(SRAM_CORNER_VIEWS)
 		echo "the generator took fast libraries as slow ones"; exit 1; fi
 	@echo "rejected as expected"
 
+# IR MAP
+# The plotting library is the system Python's (Debian package python3-matplotlib).
+IR_RUN ?= $(BUILD)/signoff/$(TOP)
+IR_PYTHON ?= /usr/bin/python3
+IR_SUPPLY := $(shell awk '$$2 == "virus_supply" {print $$3}' flow/settings.tcl)
+IR_LIMIT := $(shell awk '$$1 == "ir_drop_pct" {print $$3}' signoff/$(TOP).limits.toml)
+IR_MAP := $(IR_PYTHON) scripts/ir_map.py --supply $(IR_SUPPLY) --limit-pct $(IR_LIMIT) \
+	$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x34.lef,$(PNR_LEFS)))
+
+.PHONY: ir-map ir-map-fault
+
+ir-map:
+	$(IR_MAP) $(IR_RUN) --images doc/images --table $(BUILD)/ir/hot_spots.txt
+
+# The good case must pass, and each broken one fail with its message.
+IR_FAULTS := ir_bad_line:VDD.voltage.csv:3:.cannot.parse ir_empty:VSS.voltage.csv:.no.voltage.rows
+
+ir-map-fault:
+	@mkdir -p $(BUILD)/ir/faults
+	$(IR_MAP) tests/cases/ir_good --images $(BUILD)/ir/faults --table $(BUILD)/ir/faults/ir_good.txt > /dev/null
+	@for fault in $(IR_FAULTS); do \
+		case=$${fault%%:*}; message=$${fault#*:}; \
+		if $(IR_MAP) tests/cases/$$case --def tests/cases/ir_good/layout/final.def \
+			--power tests/cases/ir_good/power/instances.tsv > $(BUILD)/ir/faults/$$case.log 2>&1; then \
+			echo "$$case: the map passed a broken voltage file"; exit 1; \
+		fi; \
+		grep -q "$$message" $(BUILD)/ir/faults/$$case.log \
+			|| { echo "$$case: the map failed without '$$message'"; cat $(BUILD)/ir/faults/$$case.log; exit 1; }; \
+		echo "$$case: rejected as expected"; \
+	done
+
+# HAND-OFF REPORTS
+# Each report names the sign-off run and the commit behind its figures. The IR
+# map must be drawn from the same run (make ir-map IR_RUN=...), which the IR
+# report checks.
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+POWER_DEF ?= $(PNR_DIR)/final.def
+IR_HOT_SPOTS ?= $(BUILD)/ir/hot_spots.txt
+IR_BEFORE := runs/ir_hot_spots_before.csv
+
+.PHONY: reports report-virus-ir report-power report-slvt reports-fault
+
+reports: report-virus-ir report-power report-slvt
+
+report-virus-ir:
+	python3 scripts/report_virus_ir.py $(SIGNOFF_RUN) --config $(SIGNOFF_CONFIG) --hot-spots $(IR_HOT_SPOTS) \
+		--images doc/images/ir_vdd.png doc/images/ir_vss.png --before $(IR_BEFORE) --out doc/virus_ir.rst
+
+report-power:
+	python3 scripts/report_power.py $(SIGNOFF_RUN) --power-dir $(POWER_DIR) --def $(POWER_DEF) \
+		--config $(SIGNOFF_CONFIG) --power-script flow/power_report.tcl --out doc/power.rst
+
+report-slvt:
+	python3 scripts/report_slvt.py $(SIGNOFF_RUN) $(addprefix --lef ,$(PNR_LEFS)) --out doc/slvt_share.rst
+
+# The second component of this DEF is split over two lines, which the report
+# must refuse rather than skip.
+reports-fault:
+	@mkdir -p $(BUILD)/reports
+	@if python3 scripts/report_slvt.py $(SIGNOFF_RUN) --def tests/cases/report_slvt_unparsed.def \
+		$(addprefix --lef ,$(PNR_LEFS)) --out $(BUILD)/reports/fault.rst > $(BUILD)/reports/fault.log 2>&1; then \
+		echo "the SLVT report took a DEF with an unparsed line"; exit 1; fi
+	@grep -q 'unparsed line' $(BUILD)/reports/fault.log \
+		|| { echo "the SLVT report failed for another reason"; cat $(BUILD)/reports/fault.log; exit 1; }
+	@cat $(BUILD)/reports/fault.log
+	@echo "rejected as expected"
+
 # CI
 CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults early final \
               flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
               equiv-final scan-sim scan-sim-fault four-state four-state-fault \
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
-              sram-corner-views-fault
+              sram-corner-views-fault ir-map-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)
