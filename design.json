@@ -54,7 +54,7 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=latency",
+   "+test=latency +then=wake_on_sweep",
    "+test=same_connection +then=reopen",
    "+test=sustained",
    "+test=virus",

@@ -719,6 +719,8 @@ Verification
   stepped through the sweep period (``deadline_share``), and the window field
   at its 65,535 limit (``window_limit``). Sign-off takes at most twelve bench
   runs, so each follows an existing run after a core reset (``+then=NAME``).
+- An idle bank with its clock stopped takes segments and pointer updates
+  stepped through every cycle of the sweep period (``wake_on_sweep``).
 - Mutants of the RTL are run against the bench from its first passing
   landing, and line and branch coverage is measured from RTL freeze.
 - The bench runs on the synthesized and the final netlist.

@@ -1867,6 +1867,178 @@ module oma_tb;
     $display("window_limit: %0d window fields checked", fields);
   endtask
 
+  // WAKE ON SWEEP
+  // Each bank is left idle long enough for its clock to stop, then takes one event whose arrival
+  // is stepped through every cycle of the sweep row period and a few cycles either side, so that
+  // one arrival meets the row strobe that wakes the bank. Segments that arm a delayed ACK,
+  // segments that send an immediate ACK and snooped lines that move the window take turns.
+  localparam int WAKE_IDLE = 128;        // quiet cycles before each stepped arrival
+  localparam int WAKE_MARGIN = 4;        // offsets stepped beyond one period on each side
+  localparam int WAKE_LINE = 5;          // line of the pointer connections, one per bank
+
+  function automatic int sweep_period();
+    return (banks == 8) ? int'(model.tick_len) : int'(model.tick_len) / 2;
+  endfunction
+
+  // One segment to each bank in consecutive cycles, the first accepted in the given phase
+  task automatic wake_send(int index, int len, int phase, int period, output longint unsigned accepted[8]);
+    foreach (accepted[b]) accepted[b] = 0;
+    while ((cycle + 2) % period != phase) @(negedge core_clk);
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int b = 0; b < banks; b++) send_relative(connection(index, b), 0, len, 1);
+    while (rx_queue.size() != 0 || rx_valid) @(negedge core_clk);
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != banks)
+      fail($sformatf("wake_on_sweep: %0d of %0d segments to index %0d accepted", accept_cycles.size(), banks, index));
+    for (int b = 0; b < banks && b < accept_cycles.size(); b++) accepted[b] = accept_cycles[b];
+  endtask
+
+  task automatic test_wake_on_sweep();
+    int              period;
+    int              offsets;
+    int              phase;
+    int              conn;
+    int              rounds;
+    int              missing;
+    int              checked;
+    int              waited;
+    int              count_before[8];
+    longint unsigned accepted[8];
+    longint unsigned armed_at[int];
+    longint unsigned lines_before;
+    longint unsigned last_arm;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned elapsed;
+    bit              covered[3][8][64];
+
+    register_write(REG_TICK_LEN, 16);
+    register_write(REG_DACK_TIMEOUT, 2);
+    wait_drained();
+    period = sweep_period();
+    offsets = period + 2 * WAKE_MARGIN;
+    foreach (covered[k, b, p]) covered[k][b][p] = 1'b0;
+
+    // one connection per bank and offset to arm, one per bank for immediate ACKs, one line of pointers
+    for (int o = 0; o < offsets; o++)
+      for (int b = 0; b < banks; b++) open_connection(connection(64 + o, b), rnd(), 0, 0);
+    for (int b = 0; b < banks; b++) open_connection(connection(20, b), rnd(), 4, 0);
+    for (int k = 0; k < 8; k++) open_connection(8 * WAKE_LINE + k, rnd(), 0, 0);
+    wait_drained();
+
+    // delayed ACK armed on arrival
+    for (int o = 0; o < offsets; o++) begin
+      phase = (o + period - WAKE_MARGIN) % period;
+      for (int b = 0; b < banks; b++) count_before[b] = acks_of[connection(64 + o, b)];
+      cycles(WAKE_IDLE);
+      wake_send(64 + o, 200, phase, period, accepted);
+      wait_drained();
+      for (int b = 0; b < banks; b++) begin
+        conn = connection(64 + o, b);
+        armed_at[conn] = accepted[b];
+        covered[0][b][accepted[b] % period] = 1'b1;
+        if (acks_of[conn] != count_before[b])
+          fail($sformatf("wake_on_sweep: connection %0d sent %s for a segment that arms a delayed ACK", conn,
+                         describe(ack_of[conn])));
+      end
+    end
+    last_arm = cycle;
+
+    // immediate ACK on arrival, from a full-sized segment that finds a delayed ACK armed
+    for (int o = 0; o < offsets; o++) begin
+      phase = (o + period - WAKE_MARGIN) % period;
+      for (int b = 0; b < banks; b++) send_relative(connection(20, b), 0, 100, 1);
+      wait_drained();
+      for (int b = 0; b < banks; b++) count_before[b] = acks_of[connection(20, b)];
+      cycles(WAKE_IDLE);
+      wake_send(20, model.mss, phase, period, accepted);
+      wait_drained();
+      for (int b = 0; b < banks; b++) begin
+        conn = connection(20, b);
+        covered[1][b][accepted[b] % period] = 1'b1;
+        if (acks_of[conn] != count_before[b] + 1 || ack_of[conn][127:124] != KIND_IMMEDIATE)
+          fail($sformatf("wake_on_sweep: connection %0d: %0d ACKs, last %s, where one immediate ACK was expected",
+                         conn, acks_of[conn] - count_before[b], describe(ack_of[conn])));
+      end
+    end
+
+    // Window update on arrival of a snooped line. The line leaves the agent on a coh_clk edge,
+    // so its phase is taken from the cycle in which it left, and rounds go on until every phase
+    // has been reached.
+    rounds = 0;
+    missing = period;
+    while ((rounds < offsets || missing != 0) && rounds < 4 * offsets) begin
+      phase = (rounds + period - WAKE_MARGIN) % period;
+      for (int k = 0; k < 8; k++) begin
+        send_relative(8 * WAKE_LINE + k, 0, model.mss, 1);
+        send_relative(8 * WAKE_LINE + k, 0, model.mss, 1);
+      end
+      wait_drained();
+      for (int k = 0; k < 8; k++) count_before[k] = acks_of[8 * WAKE_LINE + k];
+      cycles(WAKE_IDLE);
+      while (cycle % period != phase) @(negedge core_clk);
+      lines_before = agent.lines_sent;
+      for (int k = 0; k < 8; k++) agent.region[8 * WAKE_LINE + k] = model.eager[8 * WAKE_LINE + k].rcv_nxt;
+      agent.mark(WAKE_LINE);
+      waited = 0;
+      while (agent.lines_sent == lines_before && waited < 64) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (agent.lines_sent == lines_before) begin
+        fail("wake_on_sweep: pointer line not sent within 64 cycles");
+      end else begin
+        for (int b = 0; b < banks; b++) covered[2][b][cycle % period] = 1'b1;
+      end
+      wait_drained();
+      for (int k = 0; k < 8; k++) begin
+        conn = 8 * WAKE_LINE + k;
+        if (acks_of[conn] != count_before[k] + 1 || ack_of[conn][127:124] != KIND_WINDOW_UPDATE)
+          fail($sformatf("wake_on_sweep: connection %0d: %0d ACKs, last %s, where one window update was expected",
+                         conn, acks_of[conn] - count_before[k], describe(ack_of[conn])));
+      end
+      missing = 0;
+      for (int p = 0; p < period; p++)
+        if (!covered[2][0][p]) missing++;
+      rounds++;
+    end
+
+    // every armed delayed ACK once, within DACK_TIMEOUT - 1 to DACK_TIMEOUT + 1 ticks plus the bank's queueing
+    while (cycle < last_arm + 3 * model.tick_cycles() + 512) cycles(256);
+    wait_drained();
+    low = (2 - 1) * model.tick_cycles();
+    high = (2 + 1) * model.tick_cycles() + 64;
+    checked = 0;
+    foreach (armed_at[c]) begin
+      if (delayed_of[c] != 1) begin
+        fail($sformatf("wake_on_sweep: connection %0d (bank %0d): %0d delayed ACKs, one expected", c, c % banks,
+                       delayed_of[c]));
+        continue;
+      end
+      elapsed = delayed_at[c] - armed_at[c];
+      if (elapsed < low || elapsed > high)
+        fail($sformatf("wake_on_sweep: connection %0d: delayed ACK %0d cycles after the segment that armed it", c, elapsed));
+      checked++;
+    end
+    for (int b = 0; b < banks; b++)
+      if (delayed_of[connection(20, b)] != 0)
+        fail($sformatf("wake_on_sweep: connection %0d sent a delayed ACK after its immediate ACK", connection(20, b)));
+    for (int k = 0; k < 8; k++)
+      if (delayed_of[8 * WAKE_LINE + k] != 0)
+        fail($sformatf("wake_on_sweep: connection %0d sent a delayed ACK after its immediate ACK", 8 * WAKE_LINE + k));
+
+    missing = 0;
+    foreach (covered[k, b, p])
+      if (b < banks && p < period && !covered[k][b][p]) missing++;
+    if (missing != 0) fail($sformatf("wake_on_sweep: %0d of %0d arrival phases not reached", missing, 3 * banks * period));
+    $display("wake_on_sweep: sweep period %0d cycles, %0d arrival phases of %0d reached, %0d pointer lines, %0d delayed ACKs on time",
+             period, 3 * banks * period - missing, 3 * banks * period, rounds, checked);
+    if (checked != offsets * banks) fail($sformatf("wake_on_sweep: %0d delayed ACKs checked of %0d", checked, offsets * banks));
+    register_write(REG_DACK_TIMEOUT, DACK_TIMEOUT_RESET);
+    probe_all();
+  endtask
+
   // RUN CONTROL
   task automatic run_test(string name);
     case (name)
@@ -1884,6 +2056,7 @@ module oma_tb;
       "reopen":          test_reopen();
       "deadline_share":  test_deadline_share();
       "window_limit":    test_window_limit();
+      "wake_on_sweep":   test_wake_on_sweep();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1914,7 +2087,7 @@ module oma_tb;
   function automatic int watchdog_cycles(string name);
     case (name)
       "latency", "idle", "window", "window_limit":    return 20000;
-      "reopen", "deadline_share":                      return 40000;
+      "reopen", "deadline_share", "wake_on_sweep":     return 40000;
       "same_connection", "virus":                      return 30000;
       "sustained", "config":                           return 40000;
       "random":                                        return 60000;
