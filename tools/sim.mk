@@ -19,7 +19,7 @@ BENCH_TOP := oma_tb
 
 # RUNS
 # A run name is its plusargs without the plus signs, joined by commas.
-BENCH_RUNS := test=latency test=same_connection,then=reopen test=sustained test=virus test=idle \
+BENCH_RUNS := test=latency,then=wake_on_sweep test=same_connection,then=reopen test=sustained test=virus test=idle \
               test=random,seed=1 test=random,seed=2 test=config,then=deadline_share \
               test=window,then=window_limit test=reset_core test=reset_coh test=reset_both
 
