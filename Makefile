@@ -196,7 +196,7 @@ CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_fault
               flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
               equiv-final scan-sim scan-sim-fault four-state four-state-fault \
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
-              sram-corner-views-fault ir-map-fault
+              sram-corner-views-fault ir-map-fault pin-table-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)

@@ -3,9 +3,11 @@ Integration notes
 
 The chip carries two instances of ``oldmeldrum_ack``, one for each 800 GbE
 port, built from the same GDS. Each instance is timed and powered on its own
-pins, and nothing passes between them. The block is hardened flat at
-320 x 214 um with signals on M1 to M7 and its grid on M8 and M9, so nothing
-of the chip should be routed across it. The ports and their behaviour are
+pins, and nothing passes between them. The die is 332.32 x 222.48 um
+(332.316 um exactly in the layout's database units) and the core inside it
+330.16 x 220.32 um, four rows in from each edge. This outline is fixed from
+this release on. Signals use M1 to M7 and the grid M8 and M9, so nothing of
+the chip may be routed across the block. The ports and their behaviour are
 given in the Interface specification, and the design behind them in the
 Oldmeldrum-ACK specification.
 
@@ -15,26 +17,52 @@ Placement
 Each instance expects its neighbours on three edges and its clock, reset
 and scan on the fourth.
 
-- The TCP receive parser sits against the west edge, beside the pins centred
-  on the spine.
+- The TCP receive parser sits against the west edge, beside the receive pins
+  centred on the spine.
 - The transmit header builder lies across the port slice to the east.
 - The coherence agent's link arrives at the north edge, where the snoop pins
-  span about 30 um centred on the north channel.
-- Clock, reset and scan come in at the south edge, centred on the south
-  channel.
+  span about 42 um over the north channel.
+- Clock, reset and scan come in at the south edge, within 4 um of the south
+  centre.
 
-We plan both instances in R0. A mirrored instance swaps the receive and ACK
-edges and needs its own bump alignment, because the outline is not a whole
-number of bump pitches. These notes do not cover it.
+The tables below are generated from the final DEF by ``make pin-table``.
+The LEF view gives every pin shape.
+
+.. include:: pins.rst
+
+Placing an instance on the bump grid
+------------------------------------
+
+The chip's bumps form a 50 um grid, and each instance must land with every
+one of its bumps on a chip bump of the same rail. We write the first bump's
+offset from the block origin as (x0, y0) and the chip's bump (I, J) as the
+grid point (X + 50 I, Y + 50 J), VDD where I + J is even.
+
+- In R0 the instance origin is the chip bump point (X + 50 I, Y + 50 J)
+  less (x0, y0), with I + J even. Block bump (i, j) then lands on chip bump
+  (I + i, J + j), which has the block's rail because (I + i + J + j) and
+  (i + j) have the same parity. With I + J odd every pad lands on a bump of
+  the other rail.
+- The array is centred on the die with an odd number of columns (7) and rows
+  (5), so the die less twice the first bump's offset is 6 pitches across and
+  4 pitches high. Mirrored about either axis (MY, MX or both, R180) the array
+  falls on itself, and bump (i, j) lands where bump (6 - i, j) or (i, 4 - j)
+  of an R0 instance would be. Both differ from (i, j) by an even count, so a
+  mirrored instance keeps every rail and takes the same rule for its origin,
+  the lower left corner of its placed outline.
+- Two instances keep the checkerboard when their origins differ by a
+  multiple of 50 um in x and in y, and by an even number of pitches in all.
+
+A mirrored instance also swaps the west and east edges (MY) or the north and
+south edges (MX), and its neighbours move with them. The bump table above
+states whether the present layout meets the mirror condition.
 
 Port timing
 -----------
 
 The block's budgets count from the mean clock arrival at its port registers.
 The chip's side of each path must fit in the share below, with minimum
-delays of 0 ps on the hold side. The clock latency inside the block comes in
-its Liberty views, and the chip balances its tree to the block's clock pins
-with it.
+delays of 0 ps on the hold side.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +97,35 @@ with it.
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver, and outputs other
 than the ACK port with 4 fF. A larger load or a weaker driver takes time
 from the chip's share.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Each timing model gives, at its clock pins, the earliest and the latest
+arrival at the block's registers after the pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). ``make view-clocks`` reads them from the three
+models, here at the smallest input transition of their tables.
+
+.. include:: clock_latency.rst
+
+The spread between earliest and latest includes the Liberty capacitance
+ranges of the early and late arrivals, and is not the skew. Sign-off measured
+the ``core_clk`` skew over register clock pins separately. The chip balances
+its own registers on each interface to the arrival at the block's clock pin
+plus the middle of the block's earliest and latest values at the same
+corner. The two clocks are asynchronous, and the two instances need no phase
+relation, so each instance's pins are balanced only to their own neighbours.
+
+The models describe the functional mode. They leave out the bounds on the
+clock crossings inside the block, which never reach a port.
+
+Clocks
+------
+
+``core_clk`` (1.25 GHz) enters at the south centre and ``coh_clk`` (1.0 GHz)
+at the north centre. They are asynchronous to each other, and the block
+needs no phase relation between them or between the two instances. In scan
+shift both run at 100 MHz.
 
 Snoop agent
 -----------
@@ -115,14 +172,27 @@ Resets
 ------
 
 Both resets are asynchronous, active low, and synchronized inside the block.
-Both clocks must run while either reset is low. The minimum lengths are given
-in the Interface specification, section Resets, and derived in the
-Oldmeldrum-ACK specification, section Clocks and resets.
+Both clocks must run while either reset is low. The chip's reset controller
+must hold each pin low for at least the lengths below, which are derived in
+the Oldmeldrum-ACK specification, section Minimum reset lengths.
 
-- The two resets need no order and may be asserted together.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - reset
+     - minimum time low
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+   * - ``coh_rst_n`` alone
+     - 8 ``coh_clk`` cycles and 8 ``core_clk`` cycles, whichever is longer
+   * - both together
+     - each pin its own length above; they need no order and may overlap
+       in any way
+
 - A reset takes hold 3 or 4 cycles of its clock after the pin falls, and ends
-  3 or 4 cycles after it rises. Events accepted in the first of these cycles
-  are lost with the rest of the core state.
+  3 or 4 cycles after it rises. An event accepted in between is lost with the
+  rest of the core state.
 - After ``core_rst_n`` the block clears every context, which takes 256 cycles,
   and then raises ``rx_ready`` and sets ``STATUS`` bit 0. The parser should
   wait for ``rx_ready`` rather than count cycles. Every connection is then
@@ -132,87 +202,128 @@ Oldmeldrum-ACK specification, section Clocks and resets.
   connections.
 - After ``coh_rst_n`` the agent waits for credits and replays the region, as
   above. The contexts are kept.
-- ``test_mode`` holds both synchronized resets inactive, so it must be 0 in
-  functional use, as must ``scan_en``.
 
-Clocks
-------
+Test mode and scan
+------------------
 
-``core_clk`` (1.25 GHz) enters at the south centre and ``coh_clk`` (1.0 GHz)
-at the north centre. They are asynchronous to each other, and the block
-needs no phase relation between them or between the two instances. In scan
-shift both run at 100 MHz.
+``test_mode`` holds both synchronized resets inactive, and ``scan_en``
+shifts the chains and opens every clock gate. Both must be 0 in functional
+use. Only scan shift is timed as a test mode, at 100 MHz on both clocks.
+
+The block has 16 chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The lengths are those of the release layout, from the chain
+list that its placement stage writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``core_clk``
+     - 1,525 each
+   * - 1, 3, 5, 7, 9, 11, 13
+     - ``core_clk``
+     - 1,524 each
+   * - 14, 15
+     - ``coh_clk``
+     - 1,209 each
+
+A full load takes 1,525 shift cycles, 15.3 us at 100 MHz. Each synchronizer's
+second stage follows its first stage on the chain. The chip's tester must
+shift both clocks together, because no chain crosses between them.
 
 Supply and IR drop
 ------------------
 
-Supply enters only through bumps on a 50 um checkerboard over the whole
-block, centred at (25 + 50i, 25 + 50j) um from the block's origin, VDD where
-i + j is even. Each bump lands on a 20 um square pad of the block (24 in
-all, 12 of each rail). Inside the pad the M9 metal is the pad's own rail's
-straps, 1.6 um wide, because the kit limits M9 to 2 um of width; the pin
+Supply enters only through the bumps in the table above, each on a 20 um
+square pad on M9. Inside the pad the M9 metal is the pad's own rail's
+straps, 1.6 um wide, because the kit limits M9 to 2 um of width. The pin
 shapes are those strap pieces, and no strap of the other rail crosses the
 pad.
 
-The first instance fixes the block's place on the chip's bump grid. A second
-instance at an offset (x, y) from the first keeps the checkerboard only when
-x and y are multiples of 50 um and x + y is a multiple of 100 um. At any
-other offset on the grid its VDD pin shapes land on VSS bumps.
+The power of one instance is given in the power report for the idle and
+sustained loads and in the virus IR report for the virus load, each with its
+assumptions. Sign-off run ``full5`` gave 193.5 mW at virus load on the
+typical corner (estimate, since it counts the stated SRAM figures). The chip
+carries two instances, so its supply must provide twice each figure.
 
 The block's limit is 3% static drop per rail at 1.2 times its virus power,
 measured from its M9 pin shapes to its cells, with each bump as an ideal
-source. The chip's own drop from the supply to the bumps adds to the block's,
-so the chip's own part must fit in its total limit less the block's 3%.
-The block's virus power and the assumptions behind it are stated in its IR
-report. Sign-off run ``full5`` measured 1.07% at virus power, which is
-1.3% at 1.2 times that power, so the block uses less than half of its own
-allowance.
+source. The chip's own drop from the supply to the bumps adds to the
+block's, so the chip's part must fit in its total limit less the block's 3%.
+Run ``full5`` measured 1.07% at virus power, which is 1.3% at 1.2 times that
+power, so the block uses less than half of its own allowance.
 
-Scan
-----
+SRAM views and estimates
+------------------------
+
+The kit's SRAMs (``fakeram_256x128`` and ``fakeram7_256x34``) have a typical
+Liberty view and a LEF abstract only. The following figures rest on them and
+are estimates.
+
+- The TT timing model uses the typical view as it is. The SS and FF models
+  use slow and fast views scaled from it by the ratios that the kit's own
+  cells show between corners. Each model names the SRAM views that it read
+  in its library comment.
+- The SRAMs take a 10% derate on their delays in both modes.
+- SRAM power counts the stated 6 mW for each 256x128 and 2 mW for each
+  256x34 at full activity, plus the views' leakage, in place of the views'
+  own internal power.
+
+When real SRAM views arrive, integration must rebuild the timing models,
+SPEF and constraints (``make views``) and the clock latency table, and the
+block must be signed off again for setup and hold at SS and FF, for power and
+for IR drop. The GDS must then be merged with the real SRAM layouts, and DRC
+and LVS run on the merged block.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database into
+``build/handoff/``, with ``SHA256SUMS`` beside them. ``make view-checksums``
+checks every view against that file and prints the GDS and netlist lines for
+the release record.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - port
-     - use
-   * - ``scan_en``
-     - 1 in shift, which also opens every clock gate, and 0 in functional use
-   * - ``test_mode``
-     - 1 in test, which holds the synchronized resets inactive, and 0 in
-       functional use
-   * - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - chains on ``core_clk``
-   * - ``scan_in[15:14]``, ``scan_out[15:14]``
-     - chains on ``coh_clk``
-
-The chains hold about 1,300 flops each (estimate). Their exact lengths are in
-the scan run record in runs/. Only scan shift is timed as a mode, at 100 MHz.
-
-Hand-off views
---------------
-
-``make views`` builds the views from a clean checkout and writes them to
-``build/views/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
    * - view
-     - content
-   * - GDS
-     - the routed block, macros merged
-   * - LEF
-     - outline, pins, M9 pin shapes for the bumps, obstructions
-   * - Liberty
-     - one timing model per signed-off corner, with the clock latency and the
-       port arcs
-   * - netlist
-     - the final netlist with scan, macros as instances
-   * - SPEF
-     - parasitics of the routed block, one per extraction corner, for flat
-       timing at the chip level
-   * - SDC
-     - the block's constraints for the functional and shift modes
+     - content and use
+   * - ``oldmeldrum_ack.gds``
+     - The routed block with the cells' layouts merged. The SRAMs are empty
+       cells under their own names, placed but with no shapes, not even the
+       LEF abstract's. The chip's stream-out must merge the real SRAM
+       layouts under those names.
+   * - ``oldmeldrum_ack.lef``
+     - Outline, every signal pin shape on M4 to M7, the VDD and VSS pin
+       shapes in each bump pad on M9, and an obstruction over the whole die
+       on every layer that the block uses, M1 to M9 included. The chip places
+       the block with it and routes nothing across it.
+   * - ``oldmeldrum_ack.v``
+     - The routed netlist with scan, without supply pins. The SRAMs are
+       instances of their kit names.
+   * - ``oldmeldrum_ack_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Functional timing model at each corner, with the port arcs, checks,
+       loads and clock latency. Each is built in a session that reads only
+       its own corner's libraries and its own SPEF. The input driving cells
+       are left out, so the chip's drivers are timed as they are.
+   * - ``oldmeldrum_ack_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the routed block, for flat timing at chip level.
+   * - ``oldmeldrum_ack_func.sdc``, ``oldmeldrum_ack_shift.sdc``
+     - The block's constraints for each mode, written from the final
+       database with its extracted parasitics. Port delays refer to the
+       register clock pin nearest the mean arrival, so the files need no
+       helper procedures.
+
+ASAP7 has one set of extraction rules, with no corner or temperature in it.
+Each SPEF is extracted in its own corner's session from the same database
+with those rules, so the three files hold the same resistance and
+capacitance. They differ only where the extraction's threads split the
+coupling between a pair of nets differently over the nets' nodes (about 45
+nets, with the same sum), and in the last printed digit of one net's total.
+The SS file equals the one that the final stage of the flow wrote. Wire resistance at 100 C is therefore not
+raised at SS, and the corners differ in their cell libraries alone.
