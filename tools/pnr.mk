@@ -108,17 +108,54 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def2gds.py
 		> $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# The views' constraints leave out the input driving cells, which a timing
-# model would otherwise count into every arc.
-VIEW_DIR ?= $(BUILD)/views
+# Every view that chip integration takes lands in one folder with its
+# checksums. The timing models' constraints leave out the input driving cells,
+# which a model would otherwise count into every arc. The SRAM corner views
+# reach the models through the library list.
+VIEW_DIR ?= $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+VIEW_LOG_DIR := $(VIEW_DIR)/logs
+VIEW_SRAM_LIBS := $(wildcard $(BUILD)/views/fakeram*_ss.lib $(BUILD)/views/fakeram*_ff.lib)
+VIEW_INPUTS := flow/timing_model.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(VIEW_SRAM_LIBS)
 
-views: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEW_DIR)/view_constraints.sdc
-	for corner in SS TT FF; do \
-		$(PNR_ENV) CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC_FILE=$(VIEW_DIR)/view_constraints.sdc \
-			laypnr -exit flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$$corner.log 2>&1 \
-			|| { tail -n 20 $(VIEW_DIR)/timing_model_$$corner.log; exit 1; }; \
+.PHONY: view-checksums view-clocks pin-table pin-table-fault
+
+views: $(VIEW_DIR)/SHA256SUMS
+
+$(VIEW_DIR)/SHA256SUMS: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_INPUTS) | sram-corner-views
+	mkdir -p $(VIEW_LOG_DIR)
+	rm -f $@ $(VIEW_DIR)/oldmeldrum_ack*
+	grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEW_LOG_DIR)/model_constraints.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(PNR_ENV) THREADS=$(THREADS) CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+			VIEW_SDC_FILE=$(VIEW_LOG_DIR)/model_constraints.sdc \
+			laypnr -exit flow/timing_model.tcl > $(VIEW_LOG_DIR)/timing_model_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEW_LOG_DIR)/timing_model_$$corner.log; exit 1; }; \
+		grep '^'$$corner' model:' $(VIEW_LOG_DIR)/timing_model_$$corner.log; \
 	done
-	cp $(PNR_DIR)/final.gds $(PNR_DIR)/oldmeldrum_ack.lef $(PNR_DIR)/final.v $(PNR_DIR)/final_ss.spef $(PNR_DIR)/final.sdc $(VIEW_DIR)/
+	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/oldmeldrum_ack.gds
+	cp $(PNR_DIR)/final.v $(VIEW_DIR)/oldmeldrum_ack.v
+	cd $(VIEW_DIR) && sha256sum oldmeldrum_ack* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	ls -l $(VIEW_DIR)
+
+# The release record takes these two lines, after every view is checked.
+view-checksums: $(VIEW_DIR)/SHA256SUMS
+	@cd $(VIEW_DIR) && sha256sum --check --quiet SHA256SUMS
+	@grep -E ' oldmeldrum_ack[.](gds|v)$$' $<
+
+view-clocks: $(VIEW_DIR)/SHA256SUMS
+	python3 scripts/clock_latency.py $(addprefix $(VIEW_DIR)/oldmeldrum_ack_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+		--rst doc/clock_latency.rst
+
+# PIN AND BUMP TABLE
+pin-table: $(PNR_DIR)/final.def
+	python3 scripts/pin_table.py $< --rst doc/pins.rst
+
+# The two rails swapped give VSS where i + j is even, which the table must refuse.
+pin-table-fault: $(PNR_DIR)/final.def
+	@mkdir -p $(PNR_DIR)/faults
+	sed -n '1,/^END PINS/p' $< | sed -e 's/- VDD + NET VDD/- SWAP/' -e 's/- VSS + NET VSS/- VDD + NET VDD/' \
+		-e 's/- SWAP/- VSS + NET VSS/' > $(PNR_DIR)/faults/rails_swapped.def
+	@if python3 scripts/pin_table.py $(PNR_DIR)/faults/rails_swapped.def; then \
+		echo "the pin table passed swapped rails"; exit 1; fi
+	@echo "rails_swapped: rejected as expected"
