@@ -10,13 +10,16 @@ module bank
   input  logic         scan_en,
   input  logic         slot_even,
   input  logic         row_strobe,
+  input  logic         row_strobe_early,   // row_strobe one cycle ahead
   input  logic [15:0]  now_tick,
   input  logic [15:0]  mss,
   input  logic [14:0]  dack_timeout,
   input  logic         rx_valid,
+  input  logic         rx_valid_early,     // set in every cycle before rx_valid
   input  rx_event_t    rx_event,
   output logic         rx_credit,
   input  logic         ptr_valid,
+  input  logic         ptr_valid_early,    // set in every cycle before ptr_valid
   input  logic [11:0]  ptr_conn,
   input  logic [31:0]  ptr_value,
   output logic         ptr_credit,
@@ -204,7 +207,7 @@ module bank
   logic          sweep_read;
   logic [DW-1:0] sweep_row;
   logic          sweep_claim;
-  logic          sweep_busy;
+  logic          sweep_wake;
   logic          timer_valid;
   logic [IW-1:0] timer_index;
   logic          grant_timer;
@@ -236,7 +239,7 @@ module bank
     .read(sweep_read),
     .row(sweep_row),
     .claim(sweep_claim),
-    .busy(sweep_busy),
+    .wake(sweep_wake),
     .timer_valid(timer_valid),
     .timer_index(timer_index)
   );
@@ -810,8 +813,23 @@ module bank
   end
 
   // CLOCK ENABLE
-  assign clock_enable = rst || init_active || rx_valid || ptr_valid || row_strobe || sweep_busy
-                     || rx_head_valid || snoop_head_valid || r_valid || c1_valid || c2_valid || wb_valid
-                     || ack_valid || rx_credit || ptr_credit;
+  // The gate sees its clock ahead of the tile, so its enable comes from a flop on the root clock.
+  // The flop is set for the next cycle by any input that will be valid then and by any queue or stage
+  // that holds work now, which covers every register below the gate that can change in that cycle.
+  logic wake;
+  logic wake_next;
+
+  assign wake_next = init_active || rx_valid_early || ptr_valid_early || row_strobe_early || sweep_wake
+                  || rx_valid || ptr_valid || rx_head_valid || snoop_head_valid
+                  || r_valid || c1_valid || c2_valid || wb_valid || ack_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      wake <= 1'b1;
+    else
+      wake <= wake_next;
+  end
+
+  assign clock_enable = rst || wake;
 
 endmodule

@@ -113,14 +113,24 @@ module oldmeldrum_ack
     end
   end
 
+  // Loaded only when the source moves, so that synthesis gates their clock.
+  // Reset loads them too, because an unknown copy would never compare unequal.
   always_ff @(posedge core_clk) begin
-    bank_now_tick <= now_tick;
-    bank_mss <= mss;
-    bank_dack_timeout <= dack_timeout;
+    if (rst_top || bank_now_tick != now_tick) begin
+      bank_now_tick <= now_tick;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_top || bank_mss != mss || bank_dack_timeout != dack_timeout) begin
+      bank_mss <= mss;
+      bank_dack_timeout <= dack_timeout;
+    end
   end
 
   // RECEIVE INGRESS
   logic [BANKS-1:0] disp_valid;
+  logic [BANKS-1:0] disp_valid_early;
   rx_event_t        disp_event;
   logic [BANKS-1:0] rx_credit;
   logic             init_done;
@@ -138,6 +148,7 @@ module oldmeldrum_ack
     .rx_data(rx_data),
     .rx_ready(rx_ready),
     .disp_valid(disp_valid),
+    .disp_valid_early(disp_valid_early),
     .disp_event(disp_event),
     .rx_credit(rx_credit),
     .mss(mss),
@@ -151,6 +162,7 @@ module oldmeldrum_ack
 
   // SNOOP INGRESS
   logic                   ptr_valid;
+  logic                   ptr_valid_early;
   logic [11:0]            ptr_conn_base;
   logic [BANKS-1:0][31:0] ptr_value;
   logic [BANKS-1:0]       ptr_credit;
@@ -169,6 +181,7 @@ module oldmeldrum_ack
     .coh_rst_core(coh_rst_core_snoop),
     .enable(init_done),
     .ptr_valid(ptr_valid),
+    .ptr_valid_early(ptr_valid_early),
     .ptr_conn_base(ptr_conn_base),
     .ptr_value(ptr_value),
     .ptr_credit(ptr_credit)
@@ -196,13 +209,16 @@ module oldmeldrum_ack
       .scan_en(scan_en),
       .slot_even(bank_slot_even),
       .row_strobe(bank_row_strobe),
+      .row_strobe_early(row_strobe),
       .now_tick(bank_now_tick),
       .mss(bank_mss),
       .dack_timeout(bank_dack_timeout),
       .rx_valid(disp_valid[k]),
+      .rx_valid_early(disp_valid_early[k]),
       .rx_event(disp_event),
       .rx_credit(rx_credit[k]),
       .ptr_valid(ptr_valid),
+      .ptr_valid_early(ptr_valid_early),
       .ptr_conn(ptr_conn_base | 12'(k)),
       .ptr_value(ptr_value[k]),
       .ptr_credit(ptr_credit[k]),

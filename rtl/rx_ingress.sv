@@ -11,6 +11,7 @@ module rx_ingress
   input  logic [127:0]      rx_data,
   output logic              rx_ready,
   output logic [BANKS-1:0]  disp_valid,
+  output logic [BANKS-1:0]  disp_valid_early,
   output rx_event_t         disp_event,
   input  logic [BANKS-1:0]  rx_credit,
   output logic [15:0]       mss,
@@ -183,6 +184,8 @@ module rx_ingress
       disp_valid <= stage_valid;
     end
   end
+
+  assign disp_valid_early = stage_valid;
 
   always_ff @(posedge gclk) begin
     if (|take) begin

@@ -13,6 +13,7 @@ module snoop_ingress #(
   input  logic                   coh_rst_core,
   input  logic                   enable,
   output logic                   ptr_valid,
+  output logic                   ptr_valid_early,
   output logic [11:0]            ptr_conn_base,
   output logic [BANKS-1:0][31:0] ptr_value,
   input  logic [BANKS-1:0]       ptr_credit
@@ -152,6 +153,9 @@ module snoop_ingress #(
   end
 
   // FAN-OUT REGISTER
+  // A beat can only leave a held line, so line_valid warns the banks a cycle ahead.
+  assign ptr_valid_early = line_valid;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ptr_valid <= 1'b0;

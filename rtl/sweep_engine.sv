@@ -13,7 +13,7 @@ module sweep_engine #(
   output logic          read,
   output logic [IW-2:0] row,
   output logic          claim,
-  output logic          busy,
+  output logic          wake,            // busy in the next cycle
   output logic          timer_valid,
   output logic [IW-1:0] timer_index
 );
@@ -21,6 +21,7 @@ module sweep_engine #(
   localparam int DW = IW - 1;
 
   logic [3:0]    deficit;
+  logic [3:0]    deficit_next;
   logic          pending;
   logic          queue_empty;
   logic          due;
@@ -32,14 +33,20 @@ module sweep_engine #(
   logic [IW-1:0] second_index;
 
   // READ REQUEST
+  // A row may be read in the cycle of its strobe, before the deficit counts it,
+  // so that a visit to an idle bank takes two clock edges instead of three.
   assign queue_empty = !timer_valid;
-  assign due = active && deficit != 4'd0 && queue_empty && !pending;
+  assign due = active && (deficit != 4'd0 || row_strobe) && queue_empty && !pending;
   assign read = due && slot_free;
-  assign claim = due && deficit >= 4'd4;
-  assign busy = deficit != 4'd0 || pending || timer_valid;
+  assign claim = active && deficit >= 4'd4 && queue_empty && !pending;
+
+  // A pop is left out, so the flag can stay up one cycle longer than needed.
+  assign wake = deficit_next != 4'd0 || due || (pending ? expired_low || expired_high : timer_valid);
 
   // The deficit falls in the cycle after a read to keep the issue logic off its input.
   // Strobes beyond the counter's range are dropped, and the sweep then runs late by that many rows.
+  assign deficit_next = active ? deficit + 4'(row_strobe && deficit != 4'hf) - 4'(pending) : deficit;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       deficit <= 4'd0;
@@ -48,8 +55,7 @@ module sweep_engine #(
     end
     else begin
       pending <= read;
-      if (active)
-        deficit <= deficit + 4'(row_strobe && deficit != 4'hf) - 4'(pending);
+      deficit <= deficit_next;
       if (pending)
         row <= row + DW'(1);
     end
