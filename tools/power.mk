@@ -7,7 +7,7 @@ FINAL_NETLIST := $(PNR_DIR)/final.v
 FINAL_SPEF := $(PNR_DIR)/final_ss.spef
 
 .PHONY: sram-power-views sram-power-views-fault power-report power-report-fault \
-        skew-report skew-report-fault utilization utilization-fault
+        skew-report skew-report-fault utilization utilization-fault power-breakdown power-breakdown-fault
 
 # SRAM POWER VIEWS
 SRAM_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
@@ -90,6 +90,30 @@ power-report-fault:
 	@if python3 scripts/power_ratio.py --idle tests/cases/power_over_limit_idle.json \
 		--sustained tests/cases/power_over_limit_sustained.json; then \
 		echo "the power check passed an idle figure over the limit"; exit 1; fi
+	@echo "rejected as expected"
+
+# BREAKDOWN BY UNIT AND CLOCK NETWORK
+$(POWER_DIR)/%.breakdown.json: $(POWER_DIR)/%.saif flow/power_breakdown.tcl scripts/power_breakdown.py $(FINAL_ODB) $(FINAL_SPEF) $(PNR_SDC)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
+	SPEF_FILE=$(FINAL_SPEF) ACTIVITY_FILE=$< ACTIVITY_SCOPE=oma_tb/dut \
+	BREAKDOWN_GROUPS=$(POWER_DIR)/$*.groups.json BREAKDOWN_CELLS=$(POWER_DIR)/$*.cells.tsv \
+	BREAKDOWN_NETWORKS=$(POWER_DIR)/$*.networks.tsv \
+		laypnr -exit flow/power_breakdown.tcl > $(POWER_DIR)/$*.breakdown.log 2>&1 \
+		|| { tail -n 20 $(POWER_DIR)/$*.breakdown.log; exit 1; }
+	python3 scripts/power_breakdown.py --run $* --cells $(POWER_DIR)/$*.cells.tsv \
+		--networks $(POWER_DIR)/$*.networks.tsv --groups $(POWER_DIR)/$*.groups.json \
+		--json $@ --text $(POWER_DIR)/$*.breakdown.txt
+
+power-breakdown: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).breakdown.json)
+
+# Without its costliest register the table must no longer add up to the report.
+power-breakdown-fault: $(POWER_DIR)/idle.breakdown.json
+	@awk -F '\t' 'NR == FNR {if ($$4 == "sequential" && $$9 > top) {top = $$9; name = $$1}; next} $$1 != name' \
+		$(POWER_DIR)/idle.cells.tsv $(POWER_DIR)/idle.cells.tsv > $(POWER_DIR)/fault.cells.tsv
+	@if python3 scripts/power_breakdown.py --run fault --cells $(POWER_DIR)/fault.cells.tsv \
+		--networks $(POWER_DIR)/idle.networks.tsv --groups $(POWER_DIR)/idle.groups.json \
+		--json $(POWER_DIR)/fault.breakdown.json --text $(POWER_DIR)/fault.breakdown.txt > /dev/null; then \
+		echo "the breakdown added up without one of its registers"; exit 1; fi
 	@echo "rejected as expected"
 
 # CLOCK SKEW, ONE CORNER A SESSION
