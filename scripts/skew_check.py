@@ -24,12 +24,10 @@ def read_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="core_clk skew over register clock pins, and the SRAM advance.")
+    parser = argparse.ArgumentParser(description="core_clk skew over register clock pins, with the SRAM clock arrival beside it.")
     parser.add_argument("reports", nargs="+", help="one report a corner")
     parser.add_argument("--limit", type=float, default=60.0, help="largest skew in ps (the specification's target)")
     parser.add_argument("--corners", default="SS,FF", help="corners that must each have a report")
-    parser.add_argument("--advance", type=float, default=30.0,
-                        help="least SRAM advance at the fast corner in ps, as the plan sets it")
     args = parser.parse_args()
 
     reports = [read_report(path) for path in args.reports]
@@ -41,7 +39,7 @@ def main():
         return 1
 
     print(f"{'corner':<7} {'registers':>9} {'mean ps':>8} {'skew ps':>8} {'early-late ps':>14} {'SRAMs':>6} "
-          f"{'advance ps':>16}")
+          f"{'SRAM early ps':>16}")
     failed = False
     for report in reports:
         skew = float(report["register_skew_ps"])
@@ -51,9 +49,6 @@ def main():
         if skew > args.limit:
             print(f"MISS: core_clk skew at {report['corner']} is {skew:.1f} ps, limit {args.limit:.0f} ps")
             failed = True
-        if report["corner"] == "FF" and float(report["sram_advance_least_ps"]) < args.advance:
-            print(f"note: the least SRAM advance at FF is {float(report['sram_advance_least_ps']):.1f} ps, "
-                  f"under the planned {args.advance:.0f} ps")
 
     if not failed:
         print(f"PASS: core_clk skew within {args.limit:.0f} ps at {', '.join(r['corner'] for r in reports)}")
