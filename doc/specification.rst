@@ -204,7 +204,8 @@ cycle.
 
 The sweep engine in each bank keeps a deficit counter. A row strobe adds
 one and each row read takes one away. The engine reads a row when the
-deficit is above zero, the timer queue is empty and the cycle is free. A free
+deficit is above zero or a strobe arrives, the timer queue is empty and the
+cycle is free, so a visit to an idle bank reads in the strobe's own cycle. A free
 cycle is an odd cycle without a deadline write, or an even cycle whose issue
 does not read the deadline SRAM. Pointer and configuration updates never read
 it. For each half of the row that is valid and expired, the engine pushes a
@@ -410,8 +411,18 @@ Clock tree
 spine centre. From there a balanced trunk runs west and east along the spine
 to one root clock gate per tile and to the two strips. Each gate sits at the
 spine end of its logic column and clocks both the column and the bank's
-queues in the spine. Below the gate the tree is local to the tile, and an idle
-bank runs its clock only for its sweep reads.
+queues in the spine. Below the gate the tree is local to the tile.
+
+The gate sees its clock about 250 ps ahead of the tile's registers, so its
+enable comes from one flop per bank on the root clock. That flop is set for
+the next cycle by every input that will be valid then (the dispatch stage,
+the held snoop line and the row strobe, each a cycle early), by the sweep's
+own state for the next cycle and by every queue and stage that holds work.
+An idle bank then runs its clock for two edges in each sweep period, 12.5%
+of idle cycles with the 16-cycle period. The strips' gates stay shut in
+idle, and the distribution copies of ``now_tick``, ``mss`` and
+``dack_timeout`` load only when their source changes, so synthesis gates
+them as well.
 
 The 256x128 and 256x34 clock pins are ordinary sinks of the register tree.
 An SRAM clock advance of at least 30 ps at FF was planned, so that the SRAMs'
