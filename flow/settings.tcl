@@ -82,7 +82,7 @@ set clock_max_skew 40                   ;# ps, leaves 20 ps of the 60 ps limit t
 # REPAIR MARGINS
 set setup_margin 10                     ;# ps, about 1% of the period for extraction
 set hold_margin 15                      ;# ps, covers the fast corner's shorter wires
-set eco_hold_margin {SS 15 FF 5}        ;# ps, the fast pass mends what the slow one leaves
+set eco_hold_margin {SS 15 FF 10}       ;# ps, the fast pass mends what the slow one leaves
 
 # ROUTING
 set routing_adjustment 0.25
