@@ -61,10 +61,11 @@ signoff-quick: sram-power-views sram-corner-views
 
 # The whole sign-off on the routed design, then the project's own checks of
 # the targets that the command does not measure.
-SIGNOFF_OWN := scan-sim four-state vt-share skew-report power-report utilization
+SIGNOFF_OWN := flow-slack router-drc check_floorplan scan-sim four-state vt-share skew-report power-report \
+               power-breakdown utilization
 
 signoff: sram-power-views sram-corner-views gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; \
 	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; exit $$status
 
 # OWN CHECKS
