@@ -31,6 +31,11 @@ buffer_ports -inputs -outputs
 # leaves its net of 21,000 loads unbuffered unless -case_ports is given.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Setup repair removes buffers on critical paths, and once took the buffer of
+# ack_ready, whose load then met the port directly. The port buffers are kept
+# from here on at the size that design repair gave them.
+set_dont_touch [get_cells -quiet {input* output*}]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
