@@ -10,7 +10,7 @@ from pathlib import Path
 # Cells that pass a scan or clock path on: output pin, input pin, inverting.
 REPEATERS = [
     (re.compile(r"^(BUF|HB)"), "Y", "A", False),
-    (re.compile(r"^INV"), "Y", "A", True),
+    (re.compile(r"^(INV|CKINVDC)"), "Y", "A", True),
     (re.compile(r"^ICG"), "GCLK", "CLK", False),
 ]
 SCAN_FLOPS = re.compile(r"^SDF[HL]x")
