@@ -25,7 +25,7 @@ RTL_FILES ?= rtl/oma_pkg.sv $(filter-out rtl/oma_pkg.sv,$(sort $(wildcard rtl/*.
 
 NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
 # The SRAMs are timed from their slow views, scaled from the kit's typical one.
-SYNTH_SRAM_VIEWS := $(BUILD)/views/fakeram_256x128_ss.lib $(BUILD)/views/fakeram7_256x34_ss.lib
+SYNTH_SRAM_VIEWS := $(abspath $(BUILD)/views/fakeram_256x128_ss.lib $(BUILD)/views/fakeram7_256x34_ss.lib)
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
 	$(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
