@@ -222,8 +222,10 @@ def document(report, commit, context):
     text += run.title("Virus IR drop")
     text += run.paragraph(
         f"Supply enters the block only through its bumps, VDD and VSS alternating on a {context['pitch']:g} um "
-        f"pitch. Each bump lands on M9 pin shapes of the block ({len(context['shapes'][rails[0]])} shapes "
-        f"under the {len(context['currents'][rails[0]])} bumps of each rail). Sign-off solves the static drop "
+        "pitch. Each bump lands on M9 pin shapes of the block ("
+        + " and ".join(f"{len(context['shapes'][rail])} shapes under the {len(context['currents'][rail])} "
+                       f"{rail} bumps" for rail in rails)
+        + "). Sign-off solves the static drop "
         "of each rail from those shapes to every cell at the power of the virus workload, with each bump as "
         "an ideal source.")
     text += run.paragraph(
