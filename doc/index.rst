@@ -8,3 +8,6 @@ Oldmeldrum-ACK
    interface
    integration
    design_review
+   virus_ir
+   power
+   slvt_share
