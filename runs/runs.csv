@@ -22,3 +22,13 @@ eco,review_fix_slow,664abf8,0.026,0.000,0.017,,0,,,"ECO at SS on extracted wires
 eco,review_fix_both,664abf8,0.026,0.000,0.006,,0,,,"ECO with SS and FF loaded together; slack is the worst over both corners, hold at FF"
 final,review_fix_ss,664abf8,0.026,0.000,0.025,,0,17164,,"SS, extracted, functional mode"
 signoff,full5,664abf8,0.029,0.000,0.007,,0,17164,95642,"SIGNOFF PASS; lock compared; IR 1.07%; clock skew 36.5 ps, port skew 11.6 ps; figures recorded"
+synth,margin,15fc602,0.000,,,,,,92607,"registered root-gate enables; SRAM slow views; slack is the synthesis estimate of the layout"
+place,margin,15fc602,0.024,0.000,,,,15765,,"frozen outline 332.316 x 222.48 um; 35 centred bumps; utilization 56.7%"
+cts,margin,15fc602,0.022,0.000,0.015,,,,,"core_clk skew 23.0 ps SS, 16.5 ps FF (make skew-report on the final layout)"
+route,margin,15fc602,0.019,0.000,0.017,21,0,,,"global route overflow 21 (as on 664abf8); detailed route 0 violations"
+eco,margin_both,15fc602,0.035,0.000,0.010,,0,,,"ECO with SS and FF loaded together, FF hold margin 10 ps"
+signoff,check8,15fc602,0.040,0.000,0.007,,,,,"signoff --only slack,corners,power,ir; IR 0.74% at virus power (193.35 mW); not a whole sign-off"
+eco,trial_cts20,50e5fb7,0.017,0.000,0.008,27,0,,,"trial: clock cluster diameter 20 um; IR 0.72% / 0.67%; not kept, gives back 18.6 ps of setup"
+eco,trial_padding,50e5fb7,0.029,0.000,0.008,18,0,,,"trial: two sites of padding on every tree buffer; IR 0.77% / 0.72%; not kept"
+eco,trial_root12,15fc602,0.039,0.000,0.011,20,0,,,"trial: BUFx12f root for every tree; IR 0.74% / 0.73%, virus power 198.2 mW; not kept"
+signoff,release,b743c9e,0.039,0.000,0.010,,0,17371,92583,"release: make signoff from a clean checkout; SIGNOFF PASS, lock compared; IR 0.79% at 197.33 mW; clock skew 23.3 ps, port skew 11.1 ps; own checks 10 of 10; figures recorded"

@@ -9,16 +9,16 @@ oldmeldrum_ack,bench_sustained_snoop_lines_per_cycle,0.25
 oldmeldrum_ack,bench_sustained_start_ns,5201.6
 oldmeldrum_ack,bench_virus_end_ns,4004
 oldmeldrum_ack,bench_virus_start_ns,2004
-oldmeldrum_ack,cell_area_um2,17163.5
+oldmeldrum_ack,cell_area_um2,17371.1
 oldmeldrum_ack,core_area_um2,72740
 oldmeldrum_ack,die_area_um2,73933.7
 oldmeldrum_ack,excepted_endpoints,1112
 oldmeldrum_ack,exceptions,14
-oldmeldrum_ack,hold_slack_ns,0.007034
+oldmeldrum_ack,hold_slack_ns,0.01015
 oldmeldrum_ack,max_delays_ns,0.8
 oldmeldrum_ack,period_ns,0.8
-oldmeldrum_ack,power_mw,193.454
-oldmeldrum_ack,setup_slack_ns,0.029137
-oldmeldrum_ack,synth_cells,95642
-oldmeldrum_ack,timed_endpoints,100455
-oldmeldrum_ack,wire_length_um,964187
+oldmeldrum_ack,power_mw,197.335
+oldmeldrum_ack,setup_slack_ns,0.038974
+oldmeldrum_ack,synth_cells,92583
+oldmeldrum_ack,timed_endpoints,100493
+oldmeldrum_ack,wire_length_um,999265

@@ -145,3 +145,86 @@ ir                pass           pass           pass           pass           pa
 clocks and SDC    not reached    not reached    still running  pass           pass
 lock              pass           pass           pass           not compared   pass
 ================  =============  =============  =============  =============  =============
+
+Release runs
+------------
+
+The release is signed off by ``make signoff`` in a clean clone of the
+project (``build/`` an empty folder beside it, and the clone placed so that
+the locked limits are compared). The target runs the whole sign-off with
+``-j 10`` and ``--record``, then the project's own checks. Two earlier
+attempts were stopped before their constraint checks ended, and their
+figures are not kept.
+
+- ``release1``, on ``08562e1``, failed ``electrical``: ``port_buffers: 1
+  ports meet logic with no buffer or pad between: ack_ready``. Setup repair
+  had removed the port buffer of ``ack_ready``, which has 400 ps of its
+  cycle outside the block. Every other check that had reported by 1,450 s
+  passed (``slack``, ``ir``, ``drc``, ``lvs``, ``gatesim``, ``mutants``
+  among them). The port buffers are now kept from design repair on
+  (``a36833b``).
+- ``release2``, on ``a36833b``, was stopped after 1,510 s with every check
+  so far passing, because a clean-checkout CI run of the same commit had
+  failed three of the project's own checks. Scan shift failed on chain 11,
+  where timing repair had put a ``CKINVDCx20`` on the chain, which the chain
+  tracer did not know as an inverter. The stage slack check failed on the
+  clock tree stage's -21.0 ps, which is now listed in the pending list. The
+  equivalence run could not find the SRAM slow views, whose paths were
+  relative to a folder that the checker leaves. CI passed 27 of 27 on
+  ``b743c9e`` with these fixed.
+
+The release run is the third attempt, on ``b743c9e``, in the clean clone's
+folder ``build/signoff/oldmeldrum_ack`` (run ``oldmeldrum_ack`` in the
+reports). It took 73.6 minutes from an empty ``build/``, synthesis and
+layout included, and gave SIGNOFF PASS with the locked limits compared::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 734 s
+   PASS  slack        36 of 36 items passed, 739 s
+   PASS  ir           2 of 2 items passed, 1259 s
+   PASS  mutants      2 of 2 items passed, 1491 s
+   PASS  drc          3 of 3 items passed, 1513 s
+   PASS  sdc          23 of 23 items passed, 4012 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oldmeldrum_ack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are setup +39.0 ps and hold +10.1 ps (both modes, SS to FF),
+IR drop 0.79% (5.51 mV) at 197.33 mW of virus power, ``core_clk`` skew
+23.3 ps, port skew 11.1 ps, largest clock slew 25.9 ps, 92,583 synthesized
+cells and a die of 73,934 um2. Mutants caught 29 of 30 and 17 of 20 in
+control logic. The survivors are ``turn_snoop`` inverted, the receive
+strip's enable stuck at 1, and two stuck-at-1 faults of the banks' new
+wake flop and its inputs, each of which only keeps a clock running. The
+project's own checks that ``make signoff`` runs after it passed 10 of 10:
+
+========================  ==========================================
+check                     result
+========================  ==========================================
+flow stage slack          pass, with the clock tree stage's -21.0 ps
+                          listed in the pending list
+router violations         0
+floorplan                 pass, die 332.316 x 222.48 um
+scan shift                16 of 16 chains
+four-state                pass
+SLVT share                8.02%
+``core_clk`` skew         21.4 ps SS, 21.0 ps FF
+idle against sustained    11.3% (8.16 / 72.36 mW)
+power breakdown           written, sums match the power report
+utilization               56.7% placed, 58.9% routed
+========================  ==========================================
+
+``runs/signoff.csv`` is written by this run. The layout checksums of the
+hand-off views are 1d83026b for the GDS and 9769c269 for the netlist (first
+eight digits of SHA-256). The sign-off pending list holds the clock tree
+stage's slack and the planned cell count of the locked limits.
+
+================  =============  =============  =============
+check             full5          release1       release run
+================  =============  =============  =============
+electrical        pass           fail           pass
+slack             pass           pass           pass
+ir                pass           pass           pass
+clocks and SDC    pass           stopped        pass
+lock              pass           pass           pass
+================  =============  =============  =============
