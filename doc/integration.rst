@@ -221,17 +221,17 @@ list that its placement stage writes.
    * - chains
      - clock
      - flops
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0
+     - ``core_clk``
+     - 1,526
+   * - 1 to 13
      - ``core_clk``
      - 1,525 each
-   * - 1, 3, 5, 7, 9, 11, 13
-     - ``core_clk``
-     - 1,524 each
    * - 14, 15
      - ``coh_clk``
      - 1,209 each
 
-A full load takes 1,525 shift cycles, 15.3 us at 100 MHz. Each synchronizer's
+A full load takes 1,526 shift cycles, 15.3 us at 100 MHz. Each synchronizer's
 second stage follows its first stage on the chain. The chip's tester must
 shift both clocks together, because no chain crosses between them.
 
@@ -244,18 +244,41 @@ straps, 1.6 um wide, because the kit limits M9 to 2 um of width. The pin
 shapes are those strap pieces, and no strap of the other rail crosses the
 pad.
 
-The power of one instance is given in the power report for the idle and
-sustained loads and in the virus IR report for the virus load, each with its
-assumptions. Sign-off run ``full5`` gave 193.5 mW at virus load on the
-typical corner (estimate, since it counts the stated SRAM figures). The chip
-carries two instances, so its supply must provide twice each figure.
+The power of one instance at the typical corner, from the release sign-off
+run and the own power checks on its layout, is given below. The power and
+virus IR reports give the breakdown and the assumptions. At virus load the
+SRAMs count the stated 6 and 2 mW each. The idle and sustained SRAM figures
+are the kit's placeholder views' own power at those activities, not the
+stated figures. All SRAM figures are estimates. The chip carries two instances, so
+its supply must provide twice each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - load
+     - standard cells (mW)
+     - SRAMs (mW)
+     - total (mW)
+   * - virus
+     - 81.37
+     - 115.96
+     - 197.33
+   * - sustained
+     - 72.36
+     - 84.29
+     - 156.65
+   * - idle
+     - 8.16
+     - 13.20
+     - 21.36
 
 The block's limit is 3% static drop per rail at 1.2 times its virus power,
 measured from its M9 pin shapes to its cells, with each bump as an ideal
 source. The chip's own drop from the supply to the bumps adds to the
 block's, so the chip's part must fit in its total limit less the block's 3%.
-Run ``full5`` measured 1.07% at virus power, which is 1.3% at 1.2 times that
-power, so the block uses less than half of its own allowance.
+The release run measured 0.79% at virus power, which is 0.95% at 1.2 times
+that power, so the block uses about a third of its own allowance.
 
 SRAM views and estimates
 ------------------------
