@@ -11,3 +11,4 @@ Oldmeldrum-ACK
    virus_ir
    power
    slvt_share
+   release

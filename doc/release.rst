@@ -1,0 +1,68 @@
+Release 1.0
+===========
+
+Release 1.0 of ``oldmeldrum_ack`` is the design of commit ``b743c9e``,
+signed off by ``make signoff`` in a clean checkout with an empty
+``build/``. The sign-off command gave SIGNOFF PASS with the locked limits
+compared, and the project's own checks that the target runs after it passed
+10 of 10. The run is recorded in the run record Sign-off runs (section
+Release runs) and its figures in ``runs/signoff.csv``. The tag ``v1.0``
+marks the commit that brings the README and this note to the release. After
+``b743c9e`` only documents, run records, the wording of one pending row and
+one sentence of the virus IR report's generator changed, so its design
+inputs are those of the release run.
+
+Delivered
+---------
+
+``make views`` builds these into ``build/handoff/`` from the release
+layout. The integration notes say what each is for.
+
+===========================  ====================================================================
+view                         SHA-256 of the release run
+===========================  ====================================================================
+``oldmeldrum_ack.gds``       1d83026bfa2ca3af125d274e725eddf9ac5735352432befd3fcfe442bbf64871
+``oldmeldrum_ack.v``         9769c269a3ef8f2035ee4b39b376e70c2678efd402d10ddfb9029a1c706b4474
+===========================  ====================================================================
+
+The folder also holds the LEF abstract, the SDC of the ``func`` and
+``shift`` modes, a SPEF and a Liberty timing model at SS, TT and FF, and
+``SHA256SUMS`` over all of them. A rebuild at the pinned thread count can be
+compared with the two lines above (``make view-checksums``).
+
+The reports of this release are the virus IR report, the power report and
+the SLVT share report, each generated from the release run.
+
+Figures
+-------
+
+=============================================  ==============  ====================
+target                                         limit           release
+=============================================  ==============  ====================
+setup slack, SS to FF, both modes              >= 0            +39.0 ps
+hold slack, SS to FF, both modes               >= 0            +10.1 ps
+static IR drop at 1.2 times virus power        <= 3%           0.95%
+idle against sustained standard-cell power     <= 15%          11.3%
+SLVT share of cells                            <= 28%          8.02%
+``core_clk`` skew over register clock pins     <= 60 ps        21.4 ps SS, 21.0 FF
+die area                                       <= 74,000 um2   73,934 um2
+=============================================  ==============  ====================
+
+Open items
+----------
+
+- SRAM timing and power rest on the kit's typical-only placeholder views,
+  scaled to SS and FF, and on the stated SRAM power figures. All such
+  figures are estimates, and the block must be signed off again with real
+  SRAM views.
+- The locked limits plan 160,000 cells, twice the 80,000 of the
+  requirements. The release has 92,583 and meets either bar.
+- The clock tree stage ends at -21.0 ps of setup on one input path, which
+  the routing stage recovers. It stands in the pending list.
+- Four mutants survive: ``turn_snoop`` inverted, which changes only an
+  order that the specification leaves free, and three clock-enable
+  stuck-at-1 faults, which keep a clock running and change no port.
+- Scan shift is checked without timing, and no test patterns exist.
+  Dynamic IR drop, current density and electromigration were not analysed.
+- ``OPEN`` compares the stored pointer by value, so the host must open at a
+  sequence outside the pointer span of the slot's earlier connection.

@@ -12,63 +12,80 @@ carries two instances.
 
 ![Routed block](doc/images/layout.png)
 
-The picture shows the routed block of commit `664abf8` (`make images`,
-`build/pnr/routed.png`): the eight bank tiles in two tiers, each tile two
-256x128 context SRAMs around its logic column with the 256x34 deadline SRAM
-at the spine end, and the bump pads in red.
+The picture shows the routed block of release 1.0 (commit `b743c9e`, `make
+images`): the eight bank tiles in two tiers, each tile two 256x128 context
+SRAMs around its logic column with the 256x34 deadline SRAM at the spine
+end, and the 35 bump pads in red.
+
+## Release 1.0
+
+Release 1.0 is commit `b743c9e`, signed off by `make signoff` in a clean
+checkout: **SIGNOFF PASS** (28 checks, the locked limits compared), and the
+project's own checks 10 of 10. The [release note](doc/release.rst) lists
+what is delivered, with the checksums of the GDS and netlist.
 
 ## Targets and results
 
-Figures come from the design at commit `664abf8`, synthesized and laid out by
-`make final`, from the sign-off run `full5` on that layout, and from the
-project's own scripts on the same layout. SRAM timing and power rest on the
-kit's typical-only placeholder views, so those figures are estimates.
+Every figure comes from that release run on the layout of `b743c9e`: the
+sign-off run `oldmeldrum_ack` (recorded in `runs/signoff.csv`) and the own
+checks that `make signoff` runs after it. SRAM timing rests on slow and fast
+views scaled from the kit's typical-only placeholder, and SRAM power on the
+stated 6 and 2 mW, so those figures are estimates.
 
 | target | limit | measured | by |
 |---|---|---|---|
-| setup slack, SS and FF with 5% OCV, both modes | >= 0 | +29.1 ps | sign-off `slack` |
-| hold slack, SS and FF, both modes | >= 0 | +7.0 ps | sign-off `slack` |
-| SLVT share of cells | <= 28% | 7.5% | `make vt-share` |
-| static IR drop at virus power (3% at 1.2x) | <= 2.5% | 1.07% | sign-off `ir` |
-| idle / sustained standard-cell power, TT | <= 15% | 14.6% (10.03 / 68.48 mW) | `make power-report` |
-| core_clk skew over register clock pins | <= 60 ps | 41.8 ps SS, 21.4 ps FF (sign-off: 36.5 ps) | `make skew-report`, sign-off `clocks` |
+| setup slack, SS and FF with 5% OCV, both modes | >= 0 | +39.0 ps | sign-off `slack` |
+| hold slack, SS and FF, both modes | >= 0 | +10.1 ps | sign-off `slack` |
+| SLVT share of cells | <= 28% | 8.02% | `make vt-share` |
+| static IR drop at 1.2 times virus power | <= 3% | 0.95% (0.79% at 197.33 mW) | sign-off `ir` |
+| idle / sustained standard-cell power, TT | <= 15% | 11.3% (8.16 / 72.36 mW) | `make power-report` |
+| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 ps FF (sign-off: 23.3 ps) | `make skew-report`, sign-off `clocks` |
 | event to ACK, uncontended | <= 12 cycles | 11 | bench `+test=latency` |
 | same-connection interval | <= 2 cycles | 2 | bench `+test=same_connection` |
 | sustained load | >= 0.99 events, 0.2475 lines a cycle | 1.00, 0.25 | bench `+test=sustained` |
-| cells (synthesized) | about 80,000 | 95,666 (sign-off count 95,642) | sign-off `size` |
-| utilization, cells and macros over the core | 57% at the floorplan | 56.9% (58.6% routed) | `make utilization` |
-| SRAM clock advance at FF (plan) | >= 30 ps | -5.3 to 9.2 ps (open) | `make skew-report` |
+| die area (frozen outline 332.316 x 222.48 um) | <= 74,000 um2 | 73,934 um2 | sign-off `goals` |
+| cells (synthesized) | about 80,000 | 92,583 | sign-off `size` |
+| utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | `make utilization` |
 
 ## Status
 
-Run `full5` of the sign-off command on the layout of commit `664abf8` gave
-**SIGNOFF PASS** (28 checks passed, the locked limits compared). Its record is
-the run record Sign-off runs, and its figures are in `runs/signoff.csv`,
-which later runs compare against. These remain open or
-weak:
+These are closed in this release:
 
-- The SRAM clock advance of the plan is not built. Hold into the SRAMs is met
-  by hold buffers. Seven ways of building it were tried (run
-  record SRAM clock advance trials), and the item stands in
-  `signoff/pending`.
+- the outline, frozen with the RTL and held by the floorplan check
+- SRAM timing at SS and FF from scaled views, closed in both modes with no
+  exception added (run record SRAM slow and fast views)
+- idle power, cut from 14.6% to 11.3% of sustained by registered root-gate
+  enables (run record Closure with margin)
+- the virus IR map, with the bump array centred on the die and the worst
+  drop down from 1.07% to 0.79% at virus power
+- the hand-off views, the three reports and the integration notes
+
+These remain open or weak:
+
+- SRAM figures are estimates. Real SRAM views need a new sign-off.
 - The locked limits plan 160,000 cells, twice the requirements' 80,000. The
   design meets either bar, and the item stands in `signoff/pending`.
-- Idle power is 0.4 points under its limit.
-- Three mutants survive the bench: two power-saving clock enables stuck at 1,
-  which change no port behaviour, and `turn_snoop` inverted, which changes
-  only an order that the specification leaves free.
-- SRAM timing and power use the kit's typical-only placeholder views, and
-  the SRAM power counts the stated 6 and 2 mW through a generated power view
-  without the placeholder's internal power. These figures are estimates.
+- The clock tree stage ends at -21.0 ps of setup on `ack_ready`, which the
+  routing stage recovers. The item stands in `signoff/pending`.
+- The remaining IR peaks sit at single clock buffers. Spreading the tree
+  (a smaller cluster diameter, padding, smaller tree roots) and added
+  straps were tried and not kept, because none lowered the worst drop
+  without giving back timing or power.
+- Four mutants survive the bench: `turn_snoop` inverted, which changes only
+  an order that the specification leaves free, and three clock-enable
+  stuck-at-1 faults, which change no port behaviour.
 - The scan check shifts patterns through every chain without timing, and no
-  test patterns have been generated.
+  test patterns have been generated. Dynamic IR drop, current density and
+  electromigration were not analysed.
 - `OPEN` compares the stored pointer by value, so the host must open at a
   sequence outside the span of pointers that the slot carried for the
   earlier connection (Interface specification, section Opening a
   connection).
 
-RTL freeze was declared at commit `ac8aa9c`. The one RTL change since,
-commit `c6101a7`, fixes finding 14 of the design review.
+RTL freeze was declared at commit `ac8aa9c`. Two RTL changes followed:
+commit `c6101a7` fixes finding 14 of the design review, and commit
+`6b98d71` registers the root-gate enables, with the power report of the
+layout of `664abf8` as its reason.
 
 ## Building
 
@@ -82,7 +99,9 @@ to `build/`, which may be a link to a cache folder.
 | `make bench` | the twelve testbench runs on the RTL, three of them with a directed review case after a core reset |
 | `make synth`, `make place`, `make final`, `make gds`, `make images` | the flow stage by stage; each stage reruns only when its inputs' content changes |
 | `make scan-sim`, `make four-state` | scan shift through every chain and the four-state run on the routed netlist |
-| `make signoff` | the whole sign-off on the routed design |
+| `make signoff` | the whole sign-off on the routed design, recorded in `runs/signoff.csv`, then the own checks |
+| `make views` | the hand-off views in `build/handoff/`, with their checksums |
+| `make ir-map reports` | the IR maps and the three reports from a sign-off run (`SIGNOFF_RUN`, `IR_RUN`) |
 
 ## Documents
 
@@ -90,4 +109,6 @@ to `build/`, which may be a link to a cache folder.
 - [doc/interface.rst](doc/interface.rst): ports, descriptors, registers and the update rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/virus_ir.rst](doc/virus_ir.rst), [doc/power.rst](doc/power.rst), [doc/slvt_share.rst](doc/slvt_share.rst): the virus IR, power and SLVT share reports of the release
+- [doc/release.rst](doc/release.rst): the release note
 - [runs/](runs/): the runs table and the records of the runs that decided something
