@@ -50,5 +50,10 @@ if missing:
 for cell_index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     layout.delete_cell_rec(cell_index)
 
-layout.write(gds_path)
+# The library and cell headers get zero dates instead of the build's, so that
+# a rebuild from the same DEF gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"wrote {gds_path} with top cell {top.name}")
