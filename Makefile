@@ -181,7 +181,8 @@ report-slvt:
 	python3 scripts/report_slvt.py $(SIGNOFF_RUN) $(addprefix --lef ,$(PNR_LEFS)) --out doc/slvt_share.rst
 
 # The second component of this DEF is split over two lines, which the report
-# must refuse rather than skip.
+# must refuse rather than skip. The IR report must also refuse a bump pad
+# moved off the grid in x or in y, and a pad removed from under its sources.
 reports-fault:
 	@mkdir -p $(BUILD)/reports
 	@if python3 scripts/report_slvt.py $(SIGNOFF_RUN) --def tests/cases/report_slvt_unparsed.def \
@@ -191,6 +192,18 @@ reports-fault:
 		|| { echo "the SLVT report failed for another reason"; cat $(BUILD)/reports/fault.log; exit 1; }
 	@cat $(BUILD)/reports/fault.log
 	@echo "rejected as expected"
+	@for case in pad_east pad_north pad_removed; do \
+		message=$$(python3 tests/cases/bump_pad_faults.py $$case $(SIGNOFF_RUN)/layout/final.def \
+			$(BUILD)/reports/$$case.def) || exit 1; \
+		if python3 scripts/report_virus_ir.py $(SIGNOFF_RUN) --def $(BUILD)/reports/$$case.def \
+			--config $(SIGNOFF_CONFIG) --hot-spots $(IR_HOT_SPOTS) --images $(BUILD)/reports/vdd.png \
+			$(BUILD)/reports/vss.png --before $(IR_BEFORE) --out $(BUILD)/reports/$$case.rst \
+			> $(BUILD)/reports/$$case.log 2>&1; then \
+			echo "$$case: the IR report took a bump pad off the grid"; exit 1; fi; \
+		grep -q "$$message" $(BUILD)/reports/$$case.log \
+			|| { echo "$$case: the IR report failed without '$$message'"; cat $(BUILD)/reports/$$case.log; exit 1; }; \
+		cat $(BUILD)/reports/$$case.log; echo "$$case: rejected as expected"; \
+	done
 
 # CI
 CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults early final \

@@ -16,6 +16,9 @@ DROP_ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) 
 VIRUS_LINE = re.compile(r"^virus: (\d+) cycles, (\d+) events, (\d+) ACKs \(([\d.]+) per cycle\)$")
 BEFORE_HEADER = ["region", "rail", "drop_mv", "run"]
 SIZES = {"fakeram_256x128": "256x128", "fakeram7_256x34": "256x34"}
+BUMP_LAYER = "M9"
+GRID_TOLERANCE = 0.01  # um
+CONTAINMENT_TOLERANCE = 0.0005  # um, half a DEF unit
 
 
 # SIGN-OFF FIGURES
@@ -75,19 +78,137 @@ def macro_power(path):
     return counts, liberty_mw
 
 
-# BUMP CURRENTS
-def def_units(path):
+# BUMP PADS
+def read_supply_pins(path, rails, layer):
+    if not path.is_file():
+        raise run.ReportError(f"{path}: no such file")
+    units = die = None
+    pieces = {rail: [] for rail in rails}
+    layer_box = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    placement = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    in_pins = False
+    net = box = None
     with path.open() as stream:
         for line in stream:
-            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)\s*;", line)
-            if match:
-                return int(match.group(1))
-            if line.startswith("COMPONENTS"):
+            words = line.split()
+            if not words:
+                continue
+            if not in_pins:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    die = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
+                elif words[0] == "PINS":
+                    in_pins = True
+                continue
+            if words[:2] == ["END", "PINS"]:
                 break
-    raise run.ReportError(f"{path}: no UNITS")
+            if words[0] == "-":
+                match = re.search(r"\+\s+NET\s+(\S+)", line)
+                net = match.group(1) if match and match.group(1) in rails else None
+                box = None
+            if net is None:
+                continue
+            match = layer_box.search(line)
+            if match:
+                box = [int(value) for value in match.groups()[1:]] if match.group(1) == layer else None
+            match = placement.search(line)
+            if match and box:
+                if match.group(3) != "N":
+                    raise run.ReportError(f"{path}: {net} pin in orientation {match.group(3)}")
+                x, y = int(match.group(1)), int(match.group(2))
+                pieces[net].append((x + box[0], y + box[1], x + box[2], y + box[3]))
+                box = None
+    if units is None or die is None:
+        raise run.ReportError(f"{path}: no UNITS or DIEAREA")
+    for rail in rails:
+        if not pieces[rail]:
+            raise run.ReportError(f"{path}: no {layer} pin shapes on {rail}")
+    scaled = {rail: [tuple(value / units for value in piece) for piece in pieces[rail]] for rail in rails}
+    return units, [value / units for value in die], scaled
 
 
-def sources(path, units, pitch):
+# A pad pin is the set of its rail's strap pieces that lie inside the pad
+# square, so the pieces give the square's height exactly but its width only
+# where a strap is cut by the edge. A pad whose edge cuts no strap is only
+# bounded in x, and it must hold the grid position within those bounds.
+def join_pads(rail, pieces, size):
+    pads = []
+    for piece in sorted(pieces, key=lambda item: (item[1], item[0])):
+        last = pads[-1]["pieces"] if pads else None
+        if last and abs(piece[1] - last[0][1]) < GRID_TOLERANCE and abs(piece[3] - last[0][3]) < GRID_TOLERANCE \
+                and piece[2] - last[0][0] <= size + GRID_TOLERANCE:
+            last.append(piece)
+        else:
+            pads.append({"rail": rail, "pieces": [piece]})
+    strap_width = max(piece[2] - piece[0] for piece in pieces)
+    for pad in pads:
+        left = min(piece[0] for piece in pad["pieces"])
+        right = max(piece[2] for piece in pad["pieces"])
+        bottom, top = pad["pieces"][0][1], pad["pieces"][0][3]
+        pad["y"] = (bottom + top) / 2
+        pad["bounds"] = (right - size / 2, left + size / 2)
+        if abs(top - bottom - size) > GRID_TOLERANCE or right - left > size + GRID_TOLERANCE:
+            raise run.ReportError(f"{rail} pin shapes at ({left:.3f}, {bottom:.3f}) to ({right:.3f}, {top:.3f}) um "
+                                  f"are no {size:g} um pad")
+        if len(pad["pieces"]) > 1:
+            first, last = pad["pieces"][0], pad["pieces"][-1]
+            if first[2] - first[0] < strap_width - GRID_TOLERANCE:
+                pad["bounds"] = (left + size / 2, left + size / 2)
+            if last[2] - last[0] < strap_width - GRID_TOLERANCE:
+                if pad["bounds"][0] == pad["bounds"][1] and abs(right - left - size) > GRID_TOLERANCE:
+                    raise run.ReportError(f"{rail} pin shapes at ({left:.3f}, {bottom:.3f}) um are cut at both "
+                                          f"edges but are {right - left:.3f} um wide, not {size:g} um")
+                pad["bounds"] = (right - size / 2, right - size / 2)
+    return pads
+
+
+def place_pads(pads, die, pitch):
+    def where(pad):
+        low, high = pad["bounds"]
+        return f"{pad['rail']} pad at ({(low + high) / 2:.3f}, {pad['y']:.3f}) um"
+
+    first = min(pads, key=lambda pad: (pad["y"], sum(pad["bounds"])))
+    for pad in pads:
+        pad["row"] = round((pad["y"] - first["y"]) / pitch)
+        pad["column"] = round((sum(pad["bounds"]) - sum(first["bounds"])) / 2 / pitch)
+        error = pad["y"] - first["y"] - pad["row"] * pitch
+        if abs(error) > GRID_TOLERANCE:
+            raise run.ReportError(f"{where(pad)} is {error:+.3f} um in y off the {pitch:g} um bump grid of the "
+                                  f"{where(first)}")
+
+    fixed = [pad for pad in pads if pad["bounds"][1] - pad["bounds"][0] <= GRID_TOLERANCE]
+    if not fixed:
+        raise run.ReportError("no pad edge cuts a strap, so the pin shapes fix no bump centre in x")
+    origin = min(fixed, key=lambda pad: (pad["row"], pad["column"]))
+    x0 = sum(origin["bounds"]) / 2 - origin["column"] * pitch
+    taken = {}
+    for pad in pads:
+        x = x0 + pad["column"] * pitch
+        low, high = pad["bounds"]
+        if x < low - GRID_TOLERANCE or x > high + GRID_TOLERANCE:
+            error = x - low if x < low else x - high
+            raise run.ReportError(f"{where(pad)} is {-error:+.3f} um in x off the {pitch:g} um bump grid of the "
+                                  f"{where(origin)}")
+        if (pad["column"], pad["row"]) in taken:
+            raise run.ReportError(f"{where(pad)} shares its bump with the {where(taken[pad['column'], pad['row']])}")
+        taken[pad["column"], pad["row"]] = pad
+        pad["x"] = x
+        half = (pad["pieces"][0][3] - pad["pieces"][0][1]) / 2
+        if x - half < die[0] or x + half > die[2] or pad["y"] - half < die[1] or pad["y"] + half > die[3]:
+            raise run.ReportError(f"{where(pad)} is not inside the die")
+    return x0, first["y"]
+
+
+def bump_pads(path, rails, layer, size, pitch):
+    units, die, pieces = read_supply_pins(path, rails, layer)
+    pads = [pad for rail in rails for pad in join_pads(rail, pieces[rail], size)]
+    origin = place_pads(pads, die, pitch)
+    return units, die, pads, origin
+
+
+# BUMP CURRENTS
+def sources(path, rail, units, pads):
     if not path.is_file():
         raise run.ReportError(f"{path}: no such file")
     match = re.search(r"^set ::so::sources \[list (.*)\]$", path.read_text(), re.M)
@@ -97,11 +218,23 @@ def sources(path, units, pitch):
     for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]',
                                   match.group(1)):
         left, bottom, right, top = (int(value) / units for value in box)
-        bump = (math.floor((left + right) / 2 / pitch), math.floor((bottom + top) / 2 / pitch))
-        shapes.append((layer, left, bottom, right, top, bump))
+        pad = next((pad for pad in pads if pad["rail"] == rail and inside((left, bottom, right, top), pad)), None)
+        if pad is None:
+            raise run.ReportError(f"{path}: source {layer} ({left:.3f}, {bottom:.3f}) to ({right:.3f}, {top:.3f}) um "
+                                  f"lies in no {rail} pad")
+        shapes.append((layer, left, bottom, right, top, (pad["x"], pad["y"])))
     if not shapes or len(shapes) != match.group(1).count("[list ") // 2:
         raise run.ReportError(f"{path}: unparsed supply sources")
+    for pad in pads:
+        if pad["rail"] == rail and not any(shape[5] == (pad["x"], pad["y"]) for shape in shapes):
+            raise run.ReportError(f"{path}: no source on the {rail} pad at ({pad['x']:.3f}, {pad['y']:.3f}) um")
     return shapes
+
+
+def inside(box, pad):
+    half = (pad["pieces"][0][3] - pad["pieces"][0][1]) / 2
+    return (box[0] >= pad["x"] - half - CONTAINMENT_TOLERANCE and box[2] <= pad["x"] + half + CONTAINMENT_TOLERANCE
+            and box[1] >= pad["y"] - half - CONTAINMENT_TOLERANCE and box[3] <= pad["y"] + half + CONTAINMENT_TOLERANCE)
 
 
 # The current out of a bump is the sum over the resistors with one end on its
@@ -119,7 +252,7 @@ def bump_currents(path, shapes):
                     return bump
         return None
 
-    currents = collections.defaultdict(float)
+    currents = {shape[5]: 0.0 for shape in shapes}
     with path.open() as stream:
         if stream.readline().rstrip("\n") != CURRENT_HEADER:
             raise run.ReportError(f"{path}:1: unexpected header")
@@ -294,11 +427,17 @@ def document(report, commit, context):
         + f", which is the virus power over the supply ({total_mw:.2f} mW at {supply:.2f} V is "
         f"{total_mw / supply:.1f} mA). The largest bump current is "
         f"{context['currents'][peak_rail][peak_bump] * 1e3:.1f} mA, on {peak_rail}.")
+    x0, y0 = context["origin"]
+    text += run.paragraph(
+        f"Each bump centre is that of its pad in the layout, a {context['bump_size']:g} um square of M9 strap "
+        f"pieces. The pads lie on the {context['pitch']:g} um grid from ({x0:.3f}, {y0:.3f}) um, inside the "
+        f"die of {context['die'][2] - context['die'][0]:.3f} x {context['die'][3] - context['die'][1]:.3f} um. "
+        "Where no strap is cut by a pad's edge, its pieces bound the centre in x to a few micrometres, and the "
+        "grid position within those bounds is given.")
     rows = []
-    pitch = context["pitch"]
     for rail in rails:
         for bump, amps in sorted(context["currents"][rail].items(), key=lambda item: (item[0][1], item[0][0])):
-            rows.append([f"({(bump[0] + 0.5) * pitch:g}, {(bump[1] + 0.5) * pitch:g})", rail, f"{amps * 1e3:.2f}"])
+            rows.append([f"({bump[0]:.3f}, {bump[1]:.3f})", rail, f"{amps * 1e3:.2f}"])
     text += run.table(["bump centre (um)", "rail", "current (mA)"], rows, [40, 20, 40])
 
     text += run.title("Power assumptions", "-")
@@ -356,7 +495,9 @@ def main():
     parser.add_argument("--hot-spots", required=True, help="hot-spot table of the IR map")
     parser.add_argument("--images", nargs=2, required=True, metavar=("VDD_PNG", "VSS_PNG"))
     parser.add_argument("--before", required=True, help="drops at the hot spots before the hot-spot work (CSV)")
+    parser.add_argument("--def", dest="def_file", help="final layout DEF (default: the run's own copy)")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch (um)")
+    parser.add_argument("--bump-size", type=float, default=20.0, help="side of a bump pad (um)")
     parser.add_argument("--scale", type=float, default=1.2, help="power factor of the limit")
     parser.add_argument("--limit", type=float, default=3.0, help="largest drop per rail at the scaled power (%%)")
     parser.add_argument("--out", required=True)
@@ -371,8 +512,11 @@ def main():
             raise run.ReportError(f"{folder}/report.json: {len(rails)} rails, not two")
         supply = solver_log(folder / "ir" / f"{rails[0]}.log")
         from_power_report = virus_power(report)
-        units = def_units(folder / "layout" / "final.def")
-        shapes = {rail: sources(folder / "ir" / f"{rail}.tcl", units, args.pitch) for rail in rails}
+        def_file = Path(args.def_file) if args.def_file else folder / "layout" / "final.def"
+        units, die, pads, origin = bump_pads(def_file, rails, BUMP_LAYER, args.bump_size, args.pitch)
+        shapes = {rail: sources(folder / "ir" / f"{rail}.tcl", rail, units, pads) for rail in rails}
+        if args.def_file:
+            run.check_layout(report, def_file)
         currents = {rail: bump_currents(folder / "ir" / f"{rail}.current.csv", shapes[rail]) for rail in rails}
         for rail in rails:
             total = sum(currents[rail].values()) * 1e3
@@ -406,7 +550,8 @@ def main():
         before = read_before(Path(args.before), regions, rails)
 
         context = {"drops": drops, "supply": supply, "scale": args.scale, "limit": args.limit, "pitch": args.pitch,
-                   "shapes": shapes, "currents": currents, "virus": from_power_report,
+                   "bump_size": args.bump_size, "die": die, "origin": origin, "shapes": shapes,
+                   "currents": currents, "virus": from_power_report,
                    "window": (from_power_report["start"], from_power_report["end"]),
                    "period": run.figure(report, "period_core_clk_ns"),
                    "counts": virus_counts(folder / "activity" / "run.log"),
