@@ -6,11 +6,10 @@ signed off by ``make signoff`` in a clean checkout with an empty
 ``build/``. The sign-off command gave SIGNOFF PASS with the locked limits
 compared, and the project's own checks that the target runs after it passed
 10 of 10. The run is recorded in the run record Sign-off runs (section
-Release runs) and its figures in ``runs/signoff.csv``. The tag ``v1.0``
-marks the commit that brings the README and this note to the release. After
-``b743c9e`` only documents, run records, the wording of one pending row and
-one sentence of the virus IR report's generator changed, so its design
-inputs are those of the release run.
+Release runs) and its figures in ``runs/signoff.csv``. After ``b743c9e``
+only documents, run records, the wording of one pending row, the report
+generators with their fault cases and the dates that the GDS writer puts
+in the GDS changed, so the layout and netlist are those of the release run.
 
 Delivered
 ---------
@@ -19,9 +18,9 @@ Delivered
 layout. The integration notes say what each is for.
 
 ===========================  ====================================================================
-view                         SHA-256 of the release run
+view                         SHA-256
 ===========================  ====================================================================
-``oldmeldrum_ack.gds``       1d83026bfa2ca3af125d274e725eddf9ac5735352432befd3fcfe442bbf64871
+``oldmeldrum_ack.gds``       7e61dc73739b7c167307d0ebe30ab526d0ccbe784deeae7b306548da0d8393bc
 ``oldmeldrum_ack.v``         9769c269a3ef8f2035ee4b39b376e70c2678efd402d10ddfb9029a1c706b4474
 ===========================  ====================================================================
 
@@ -29,6 +28,11 @@ The folder also holds the LEF abstract, the SDC of the ``func`` and
 ``shift`` modes, a SPEF and a Liberty timing model at SS, TT and FF, and
 ``SHA256SUMS`` over all of them. A rebuild at the pinned thread count can be
 compared with the two lines above (``make view-checksums``).
+
+The GDS is written with zero dates in its library and cell headers, so a
+rebuild from the release layout at the pinned thread count gives the same
+bytes. It differs from the GDS of the release run only in those dates, and
+every shape and instance is the same.
 
 The reports of this release are the virus IR report, the power report and
 the SLVT share report, each generated from the release run.
@@ -56,7 +60,9 @@ Open items
   figures are estimates, and the block must be signed off again with real
   SRAM views.
 - The locked limits plan 160,000 cells, twice the 80,000 of the
-  requirements. The release has 92,583 and meets either bar.
+  requirements. The release has 92,583 in sign-off's count, which leaves
+  out the 24 SRAM macros that synthesis counts in its 92,607, and meets
+  either bar.
 - The clock tree stage ends at -21.0 ps of setup on one input path, which
   the routing stage recovers. It stands in the pending list.
 - Four mutants survive: ``turn_snoop`` inverted, which changes only an

@@ -196,9 +196,12 @@ Release layout
 The clean-checkout sign-off found that setup repair had removed the port
 buffer of ``ack_ready`` (``electrical``), so the port buffers are now kept
 from design repair on (``a36833b``). The layout of the release run, on
-``b743c9e``, is therefore not byte for byte the one measured above, and its
-synthesized netlist has 92,583 cells against 92,607. Its figures, from the
-release run and the own checks that ``make signoff`` runs after it:
+``b743c9e``, is therefore not byte for byte the one measured above. The
+synthesis inputs did not change, and synthesis counts 92,607 cells as
+before. Sign-off's ``size`` figure is 92,583 because it leaves out the 24
+SRAM macros, just as an earlier netlist gave 95,666 against 95,642. Its
+figures, from the release run and the own checks that ``make signoff`` runs
+after it:
 
 ===============================  ===============  ===============
 figure                           664abf8          release run
