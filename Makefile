@@ -24,7 +24,9 @@ help:
 	@echo "make check_floorplan  the placed design against the floorplan and scan targets"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make ci               what CI runs"
-	@echo "make signoff          the whole sign-off"
+	@echo "make eco-final        the IR ECO on the routed release layout, in build/eco"
+	@echo "make eco-signoff      the ECO's sign-off and own checks"
+	@echo "make signoff          the whole sign-off of the release layout and of the ECO"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so stages
@@ -46,6 +48,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/dft.mk
 include tools/power.mk
+include tools/eco.mk
 
 # SIGN-OFF
 SIGNOFF_JOBS ?= 8
@@ -64,9 +67,11 @@ signoff-quick: sram-power-views sram-corner-views
 SIGNOFF_OWN := flow-slack router-drc check_floorplan scan-sim four-state vt-share skew-report power-report \
                power-breakdown utilization
 
-signoff: sram-power-views sram-corner-views gds views
+# The ECO's sign-off and own checks follow the release's, one run at a time.
+signoff: sram-power-views sram-corner-views gds views eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; \
-	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; exit $$status
+	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 # OWN CHECKS
 flow-slack: $(BUILD)/pnr/final.def
@@ -88,8 +93,8 @@ router-drc-fault:
 	if python3 scripts/check_router_drc.py tests/cases/route_log_violations.log; then \
 		echo "the router check passed a route with violations"; exit 1; fi
 
-vt-share: $(BUILD)/pnr/final.def
-	python3 scripts/vt_share.py $(BUILD)/pnr/final.def
+vt-share: $(PNR_DIR)/final.def
+	python3 scripts/vt_share.py $(PNR_DIR)/final.def
 
 # Two of the three logic cells in this case are SLVT, over the limit.
 vt-share-fault:
@@ -155,6 +160,141 @@ ir-map-fault:
 			|| { echo "$$case: the map failed without '$$message'"; cat $(BUILD)/ir/faults/$$case.log; exit 1; }; \
 		echo "$$case: rejected as expected"; \
 	done
+	@# The good case's worst drop is 6.20 mV on VDD.
+	@if $(IR_MAP) tests/cases/ir_good --table $(BUILD)/ir/faults/aim_low.txt --aim-mv 6.0 \
+		> $(BUILD)/ir/faults/aim_low.log 2>&1; then \
+		echo "aim_low: the map met an aim below its worst drop"; exit 1; fi
+	@grep -q "VDD worst drop 6.20 mV is over the aim of 6 mV" $(BUILD)/ir/faults/aim_low.log \
+		|| { echo "aim_low: the map failed without naming the rail"; cat $(BUILD)/ir/faults/aim_low.log; exit 1; }
+	@echo "aim_low: rejected as expected"
+	@$(IR_MAP) tests/cases/ir_good --table $(BUILD)/ir/faults/aim_high.txt --aim-mv 6.5 > $(BUILD)/ir/faults/aim_high.log \
+		|| { echo "aim_high: the map missed an aim above its worst drop"; cat $(BUILD)/ir/faults/aim_high.log; exit 1; }
+	@test "$$(grep -c 'aim 6.5 mV: met' $(BUILD)/ir/faults/aim_high.log)" = 2 \
+		|| { echo "aim_high: no met line for each rail"; cat $(BUILD)/ir/faults/aim_high.log; exit 1; }
+	@echo "aim_high: met as expected"
+
+# IR HOT SPOTS
+# SPOTS_BEFORE can name an earlier run folder to compare with.
+IR_SPOTS := $(IR_PYTHON) scripts/ir_spots.py --supply $(IR_SUPPLY) \
+	$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x34.lef,$(PNR_LEFS)))
+SPOTS_BEFORE ?=
+
+.PHONY: ir-spots ir-spots-fault
+
+ir-spots:
+	$(IR_SPOTS) $(IR_RUN) $(if $(SPOTS_BEFORE),--before $(SPOTS_BEFORE)) \
+		--csv $(BUILD)/ir/spots.csv --table $(BUILD)/ir/spots.txt
+
+# Each fault is name:run:DEF:power:message, with paths under tests/cases and
+# - for the run's own file. The good case's spots were worked out by hand and
+# stand in its spots.csv, and its before run moved one clock buffer and had
+# one more.
+SPOTS_CASE := tests/cases/ir_spots_good
+SPOTS_FAULTS := \
+	no_power:ir_bad_line:-:-:power/instances.tsv:.no.such.file \
+	bad_header:ir_spots_good:-:ir_spots_bad_header.tsv:unexpected.header \
+	bad_line:ir_bad_line:ir_spots_good/layout/final.def:ir_spots_good/power/instances.tsv:VDD.voltage.csv:3:.cannot.parse \
+	no_rows:ir_empty:ir_spots_good/layout/final.def:ir_spots_good/power/instances.tsv:VSS.voltage.csv:.no.voltage.rows \
+	no_power_row:ir_good:ir_spots_good/layout/final.def:ir_spots_good/power/instances.tsv:have.no.power.row \
+	unparsed_def:ir_spots_good:ir_spots_unparsed.def:-:ir_spots_unparsed.def:30:.cannot.parse \
+	no_stacks:ir_spots_good:ir_spots_no_stacks.def:-:no.M2.to.M5.via.stacks.on.VSS \
+	no_bumps:ir_spots_good:ir_spots_no_bumps.def:-:no.M9.bump.pins.on.VSS
+
+ir-spots-fault:
+	@mkdir -p $(BUILD)/ir/faults
+	$(IR_SPOTS) $(SPOTS_CASE) --csv $(BUILD)/ir/faults/spots.csv --table $(BUILD)/ir/faults/spots.txt > /dev/null
+	@diff $(SPOTS_CASE)/spots.csv $(BUILD)/ir/faults/spots.csv \
+		|| { echo "ir_spots_good: the spots differ from the worked ones"; exit 1; }
+	@echo "ir_spots_good: spots as worked out"
+	$(IR_SPOTS) $(SPOTS_CASE) --before tests/cases/ir_spots_before > $(BUILD)/ir/faults/compare.txt
+	@grep -q "moved .*clkbuf_0_core_clk$$" $(BUILD)/ir/faults/compare.txt \
+		&& grep -q "removed .*clkbuf_1_core_clk$$" $(BUILD)/ir/faults/compare.txt \
+		|| { echo "ir_spots_before: the moved and the removed buffer are not marked"; exit 1; }
+	@echo "ir_spots_before: moved and removed buffers marked"
+	@for fault in $(SPOTS_FAULTS); do \
+		name=$${fault%%:*}; rest=$${fault#*:}; \
+		run=$${rest%%:*}; rest=$${rest#*:}; \
+		def=$${rest%%:*}; rest=$${rest#*:}; \
+		power=$${rest%%:*}; message=$${rest#*:}; \
+		options=""; \
+		[ "$$def" = - ] || options="$$options --def tests/cases/$$def"; \
+		[ "$$power" = - ] || options="$$options --power tests/cases/$$power"; \
+		if $(IR_SPOTS) tests/cases/$$run $$options > $(BUILD)/ir/faults/spots_$$name.log 2>&1; then \
+			echo "$$name: the hot-spot list passed a broken input"; exit 1; \
+		fi; \
+		grep -q "$$message" $(BUILD)/ir/faults/spots_$$name.log \
+			|| { echo "$$name: the hot-spot list failed without '$$message'"; \
+				cat $(BUILD)/ir/faults/spots_$$name.log; exit 1; }; \
+		echo "$$name: rejected as expected ($$(tail -n 1 $(BUILD)/ir/faults/spots_$$name.log))"; \
+	done
+
+# IR ECO
+# The ECO reads the release's routed database and writes its own layout to
+# ECO_DIR (tools/eco.mk). Its sign-off has a configuration of its own with the
+# same locked limits, a frozen table against the release layout, and goals
+# for timing and power. The drop aim is checked by the IR map on the ECO's
+# sign-off run, and the own checks that take their layout from PNR_DIR run
+# again on the ECO's layout with their outputs in folders of their own.
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_RUN ?= $(BUILD)/signoff/$(TOP)_eco
+ECO_IR_AIM_MV := 4.6
+ECO_VIEW_DIR ?= $(BUILD)/eco_handoff
+ECO_OWN := eco-flow-slack eco-router-drc eco-overflow eco-ir-aim
+ECO_SHARED_OWN := scan-sim four-state vt-share skew-report power-report power-breakdown utilization
+ECO_SHARED_ARGS := PNR_DIR=$(ECO_DIR) DFT_NETLIST=$(ECO_DIR)/final.v DFT_DIR=$(BUILD)/eco_dft \
+	POWER_DIR=$(BUILD)/eco_power SKEW_DIR=$(BUILD)/eco_skew -o $(ECO_DIR)/final.def
+# The ECO's incremental global route may overflow by no more than 21 tracks.
+ECO_OVERFLOW_MAX := 21
+
+.PHONY: eco-gds eco-views eco-signoff eco-own eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault eco-ir-aim
+
+eco-gds: $(ECO_DIR)/final.gds
+
+ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_DIR)))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/def2gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/final.def GDS=$@ klayout -zz -r scripts/def2gds.py \
+		> $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
+endif
+
+# The hand-off views of the ECO's layout, made as the release's are.
+eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory $(ECO_SHARED_ARGS) VIEW_DIR=$(ECO_VIEW_DIR) views
+
+eco-signoff: sram-power-views sram-corner-views eco-gds eco-views
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record; \
+	status=$$?; $(MAKE) --no-print-directory eco-own || status=1; exit $$status
+
+eco-own:
+	status=0; scripts/run_checks.sh $(ECO_OWN) || status=1; \
+	RUN_CHECKS_ARGS="$(ECO_SHARED_ARGS)" scripts/run_checks.sh $(ECO_SHARED_OWN) || status=1; exit $$status
+
+eco-flow-slack: $(ECO_DIR)/final.def
+	python3 scripts/check_stage_slack.py $(ECO_DIR)/final.log --stage eco_ir
+
+eco-router-drc: $(ECO_DIR)/final.def
+	python3 scripts/check_router_drc.py $(ECO_DIR)/eco.log
+
+eco-overflow: $(ECO_DIR)/final.def
+	python3 scripts/check_overflow.py $(ECO_DIR)/congestion.rpt --max $(ECO_OVERFLOW_MAX) \
+		--baseline $(PNR_DIR)/congestion.rpt
+
+# The good case overflows by 2; the check must refuse 3 over a bound of 2, a
+# cut-off comment line and a missing report.
+eco-overflow-fault:
+	python3 scripts/check_overflow.py tests/cases/congestion_good.rpt --max 2
+	@for case in over:is.over.2 unparsed:cannot.parse missing:cannot.read; do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		if python3 scripts/check_overflow.py tests/cases/congestion_$$name.rpt --max 2 \
+			> $(BUILD)/overflow_$$name.log 2>&1; then \
+			echo "$$name: the overflow check passed a bad report"; exit 1; fi; \
+		grep -q "$$message" $(BUILD)/overflow_$$name.log \
+			|| { echo "$$name: the check failed without '$$message'"; cat $(BUILD)/overflow_$$name.log; exit 1; }; \
+		echo "$$name: rejected as expected"; \
+	done
+
+# The aim is met when the ECO's sign-off run has no cell above it on either rail.
+eco-ir-aim:
+	$(IR_MAP) $(ECO_RUN) --table $(BUILD)/ir/eco_hot_spots.txt --aim-mv $(ECO_IR_AIM_MV)
 
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
@@ -210,7 +350,8 @@ CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_fault
               flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
               equiv-final scan-sim scan-sim-fault four-state four-state-fault \
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
-              sram-corner-views-fault ir-map-fault pin-table-fault
+              sram-corner-views-fault ir-map-fault ir-spots-fault pin-table-fault \
+              eco-final eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)

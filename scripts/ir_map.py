@@ -278,6 +278,7 @@ def main():
     parser.add_argument("--no-power", action="store_true", help="leave out the cell power table")
     parser.add_argument("--images", type=Path, help="folder for ir_vdd.png and ir_vss.png")
     parser.add_argument("--table", type=Path, help="hot-spot table to write")
+    parser.add_argument("--aim-mv", type=float, help="fail when a rail's worst drop is above this (mV)")
     args = parser.parse_args()
 
     try:
@@ -359,6 +360,15 @@ def main():
             grid = drop_grid(points[rail], drops[rail], die)
             draw(args.images / f"ir_{rail.lower()}.png", rail, grid, die, macros, pads, worst[rail],
                  args.supply, limit_mv)
+
+    # Aim check
+    if args.aim_mv is not None:
+        missed = [f"{rail} worst drop {worst[rail][2] * 1e3:.2f} mV is over the aim of {args.aim_mv:g} mV"
+                  for rail in args.rails if worst[rail][2] * 1e3 > args.aim_mv]
+        if missed:
+            sys.exit("\n".join(f"ir_map: {line}" for line in missed))
+        for rail in args.rails:
+            print(f"{rail} aim {args.aim_mv:g} mV: met, worst {worst[rail][2] * 1e3:.2f} mV")
 
 
 if __name__ == "__main__":

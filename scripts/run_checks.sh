@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs each named make target in turn, goes on after a failure, and closes
-# with one summary line. Exits 1 if any target failed.
+# with one summary line. Exits 1 if any target failed. RUN_CHECKS_ARGS goes
+# to every make call.
 set -u
 
 passed=0
@@ -10,7 +11,8 @@ failures=()
 for target in "$@"; do
   echo "=== make $target"
   start=$(date +%s)
-  if make --no-print-directory "$target"; then
+  # shellcheck disable=SC2086
+  if make --no-print-directory ${RUN_CHECKS_ARGS:-} "$target"; then
     passed=$((passed + 1))
     echo "=== $target passed in $(( $(date +%s) - start )) s"
   else
