@@ -278,8 +278,9 @@ eco-overflow: $(ECO_DIR)/final.def
 	python3 scripts/check_overflow.py $(ECO_DIR)/congestion.rpt --max $(ECO_OVERFLOW_MAX) \
 		--baseline $(PNR_DIR)/congestion.rpt
 
-# The good case overflows by 2; the check must refuse 3 over a bound of 2, a
-# cut-off comment line and a missing report.
+# The cases are blocks cut from the ECO's own congestion report, one line of
+# the unparsed case shortened. The good case overflows by 2; the check must
+# refuse 3 over a bound of 2, a cut-off comment line and a missing report.
 eco-overflow-fault:
 	python3 scripts/check_overflow.py tests/cases/congestion_good.rpt --max 2
 	@for case in over:is.over.2 unparsed:cannot.parse missing:cannot.read; do \
