@@ -141,8 +141,13 @@ IR_MAP := $(IR_PYTHON) scripts/ir_map.py --supply $(IR_SUPPLY) --limit-pct $(IR_
 
 .PHONY: ir-map ir-map-fault
 
+# IR_REGIONS_CSV, when set, gets each region's worst drop for a later report's
+# before column (runs/ir_regions_release10.csv is release 1.0's).
+IR_REGIONS_CSV ?=
+
 ir-map:
-	$(IR_MAP) $(IR_RUN) --images doc/images --table $(BUILD)/ir/hot_spots.txt
+	$(IR_MAP) $(IR_RUN) --images doc/images --table $(BUILD)/ir/hot_spots.txt \
+		$(if $(IR_REGIONS_CSV),--regions-csv $(IR_REGIONS_CSV))
 
 # The good case must pass, and each broken one fail with its message.
 IR_FAULTS := ir_bad_line:VDD.voltage.csv:3:.cannot.parse ir_empty:VSS.voltage.csv:.no.voltage.rows
@@ -317,7 +322,10 @@ eco-ir-aim:
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 POWER_DEF ?= $(PNR_DIR)/final.def
 IR_HOT_SPOTS ?= $(BUILD)/ir/hot_spots.txt
-IR_BEFORE := runs/ir_hot_spots_before.csv
+# The before figures of release 1.1's report are release 1.0's (make ir-map
+# IR_RUN=<release run> IR_REGIONS_CSV=runs/ir_regions_release10.csv); release
+# 1.0's report took those of run full5 from runs/ir_hot_spots_before.csv.
+IR_BEFORE ?= runs/ir_regions_release10.csv
 
 .PHONY: reports report-virus-ir report-power report-slvt reports-fault
 

@@ -23,8 +23,9 @@ set eco_spot_straps {
 }
 
 # Cells moved next to a via stack pair, by name, with the rows and distance
-# that the search may cover. Each is the peak of a hot spot and drives the
-# highest current of its row segment.
+# that the search may cover. Each is among the worst cells of a hot spot;
+# the clock buffers draw the largest currents there, and rebuffer11382 sits
+# beside the VDD peak with almost none.
 set eco_moves {
   clkbuf_leaf_0__026090_
   clkbuf_2_0__f__026090_

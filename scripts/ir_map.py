@@ -279,6 +279,9 @@ def main():
     parser.add_argument("--images", type=Path, help="folder for ir_vdd.png and ir_vss.png")
     parser.add_argument("--table", type=Path, help="hot-spot table to write")
     parser.add_argument("--aim-mv", type=float, help="fail when a rail's worst drop is above this (mV)")
+    parser.add_argument("--regions-csv", type=Path,
+                        help="worst drop of each region and rail with the run's folder name, as the virus IR "
+                             "report takes its before figures")
     args = parser.parse_args()
 
     try:
@@ -316,6 +319,7 @@ def main():
     # Worst point per named region
     lines += ["", f"{'region':16} " + " ".join(f"{rail + ' mV':>8} {'x um':>7} {'y um':>7} {'bump um':>7}"
                                                 for rail in args.rails)]
+    region_worst = []
     for name, left, bottom, right, top in regions:
         row = f"{name:16} "
         for rail in args.rails:
@@ -327,6 +331,7 @@ def main():
             index = np.flatnonzero(inside)[int(np.argmax(drops[rail][inside]))]
             x, y = points[rail][index]
             row += f"{drops[rail][index] * 1e3:8.2f} {x:7.1f} {y:7.1f} {nearest(x, y, pads[rail]):7.1f} "
+            region_worst.append((name, rail, drops[rail][index] * 1e3))
         lines.append(row.rstrip())
     # Cell power per named region
     if power is not None:
@@ -353,6 +358,13 @@ def main():
     if args.table:
         args.table.parent.mkdir(parents=True, exist_ok=True)
         args.table.write_text(text)
+
+    if args.regions_csv:
+        args.regions_csv.parent.mkdir(parents=True, exist_ok=True)
+        with args.regions_csv.open("w") as stream:
+            stream.write("region,rail,drop_mv,run\n")
+            for name, rail, millivolts in sorted(region_worst, key=lambda entry: args.rails.index(entry[1])):
+                stream.write(f"{name},{rail},{millivolts:.2f},{args.run.name}\n")
 
     if args.images:
         args.images.mkdir(parents=True, exist_ok=True)

@@ -129,19 +129,20 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"]
-# The eight clock and data buffers that the ECO moves, each to a free site
-# next to a VDD and VSS via stack pair, two rows at most from its old place:
+# The eight buffers that the ECO moves, each among the worst cells of a hot
+# spot in release 1.0, to a free site next to a VDD and VSS via stack pair,
+# two rows at most from its old place:
 except = [
   "clkbuf_leaf_0__026090_",   # the VDD peak, 5.51 mV: arbiter clock tree leaf in the spine row at y = 107.2 um
   "clkbuf_2_0__f__026090_",   # arbiter clock tree, second level, in the same spine row
   "clkbuf_leaf_4__026090_",   # leaf buffer one row above that spot
-  "rebuffer11382",            # data buffer beside the VDD peak, the row's next largest current
+  "rebuffer11382",            # data buffer beside the VDD peak, 5.22 mV; it draws almost no current at virus power
   "clkbuf_2_1_0__026096_",    # bank 1 clock tree buffer, the peak left at the spine's north edge once the straps were in
   "clkbuf_2_0__f__026091_",   # receive ingress clock tree, second level, its VSS peak at y = 108.0 um
   "clkbuf_leaf_10__026091_",  # leaf buffer beside it in the receive strip
   "clkbuf_0__026091_",        # root buffer of the receive ingress clock tree, in the spine
 ]
-reason = "each listed buffer draws the largest current of a hot spot's rail segment and moves next to a via stack pair; fill cells under its new place are removed and the gaps filled again, which the placement check does not count"
+reason = "each listed buffer is among the worst cells of a hot spot and moves next to a via stack pair; fill cells under its new place are removed and the gaps filled again, which the placement check does not count"
 
 # Timing and power may not give back what release 1.0 reached: its setup and
 # hold slack over both modes and corners, and its virus power plus 1%.
