@@ -265,6 +265,10 @@ endif
 eco-views: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory $(ECO_SHARED_ARGS) VIEW_DIR=$(ECO_VIEW_DIR) views
 
+# The checksums of the ECO's hand-off views, as the release note lists them.
+eco-view-checksums: eco-views
+	$(MAKE) --no-print-directory $(ECO_SHARED_ARGS) VIEW_DIR=$(ECO_VIEW_DIR) view-checksums
+
 eco-signoff: sram-power-views sram-corner-views eco-gds eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record; \
 	status=$$?; $(MAKE) --no-print-directory eco-own || status=1; exit $$status

@@ -130,7 +130,7 @@ def document(report, commit, own, windows, annotation, corner, breakdowns, virus
     text = run.header("scripts/report_power.py", report, commit)
     text += run.title("Power")
     text += run.paragraph(
-        "We measure the block's standard-cell power at two workloads of the testbench. The idle run has no "
+        "The block's standard-cell power is measured at two workloads of the testbench. The idle run has no "
         "traffic, with the timer sweep running. The sustained run carries the full load of one receive event "
         "every cycle and one snooped line every four cycles. The specification limits idle standard-cell "
         f"power to {limit:g}% of sustained full-load power. Sign-off measures a third workload, the power "

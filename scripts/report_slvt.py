@@ -148,7 +148,7 @@ def document(report, commit, tally, other_prefixes, macros, limit):
         "clock tree and the timing repair steps may use any of them. The specification allows SLVT for at "
         f"most {limit:g}% of the cells.")
     text += run.paragraph(
-        f"We count the cells of the layout that sign-off run {run.literal(report['run'])} signed off, built "
+        f"The counts are of the cells of the layout that sign-off run {run.literal(report['run'])} signed off, built "
         f"from commit {commit}. As in {run.literal('make vt-share')}, taps, fillers and decaps are left out, "
         f"and so are the {macros} SRAM macros. Areas are the cells' LEF sizes.")
     text += run.title("Result", "-")
