@@ -32,3 +32,6 @@ eco,trial_cts20,50e5fb7,0.017,0.000,0.008,27,0,,,"trial: clock cluster diameter 
 eco,trial_padding,50e5fb7,0.029,0.000,0.008,18,0,,,"trial: two sites of padding on every tree buffer; IR 0.77% / 0.72%; not kept"
 eco,trial_root12,15fc602,0.039,0.000,0.011,20,0,,,"trial: BUFx12f root for every tree; IR 0.74% / 0.73%, virus power 198.2 mW; not kept"
 signoff,release,b743c9e,0.039,0.000,0.010,,0,17371,92583,"release: make signoff from a clean checkout; SIGNOFF PASS, lock compared; IR 0.79% at 197.33 mW; clock skew 23.3 ps, port skew 11.1 ps; own checks 10 of 10; figures recorded"
+eco,ir_T1,6fc3444,,,,,,,,"IR ECO trial on the release layout, uncommitted settings: the four spine strap windows only, at global route; signoff --only ir: VDD 4.57 / VSS 5.37 mV; figures as noted then, folder not kept"
+eco,ir_T4,6fc3444,,,,,,,,"IR ECO trial, uncommitted settings: T1, the VSS piece at bank 2's north edge and buffer moves, at global route; signoff --only ir: VDD 4.57 / VSS 4.40 mV; figures as noted then, folder not kept"
+eco,ir_T5,4af798e,0.032,0.000,0.029,19,0,,,"IR ECO as committed (T4 and the move of clkbuf_2_1_0__026096_), routed; the stage's own final timing at SS; signoff --only frozen,ir (eco_fi): frozen 8 of 8, VDD 4.59 / VSS 4.40 mV"

@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-We ran the whole sign-off (``signoff run signoff/oldmeldrum_ack.toml``) on
-the first full layout (run ``full1``, the database of the first layout
+The whole sign-off (``signoff run signoff/oldmeldrum_ack.toml``) was first
+run on the first full layout (run ``full1``, the database of the first layout
 record). It was stopped after 48 minutes, once every check but the timing
 constraint checks (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
 had reported. Those four had passed in the early run on the placed design.
