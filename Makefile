@@ -144,9 +144,11 @@ IR_MAP := $(IR_PYTHON) scripts/ir_map.py --supply $(IR_SUPPLY) --limit-pct $(IR_
 # IR_REGIONS_CSV, when set, gets each region's worst drop for a later report's
 # before column (runs/ir_regions_release10.csv is release 1.0's).
 IR_REGIONS_CSV ?=
+# The ECO's maps go to doc/images/eco (IR_IMAGES=doc/images/eco).
+IR_IMAGES ?= doc/images
 
 ir-map:
-	$(IR_MAP) $(IR_RUN) --images doc/images --table $(BUILD)/ir/hot_spots.txt \
+	$(IR_MAP) $(IR_RUN) --images $(IR_IMAGES) --table $(BUILD)/ir/hot_spots.txt \
 		$(if $(IR_REGIONS_CSV),--regions-csv $(IR_REGIONS_CSV))
 
 # The good case must pass, and each broken one fail with its message.
