@@ -10,6 +10,9 @@ Release runs) and its figures in ``runs/signoff.csv``. After ``b743c9e``
 only documents, run records, the wording of one pending row, the report
 generators with their fault cases and the dates that the GDS writer puts
 in the GDS changed, so the layout and netlist are those of the release run.
+The IR ECO added since builds into a folder of its own and changes none of
+release 1.0's inputs: the run of ``make signoff`` on ``4af798e`` rebuilt
+release 1.0's layout with the checksums below and signed it off again.
 
 Delivered
 ---------
@@ -72,3 +75,22 @@ Open items
   Dynamic IR drop, current density and electromigration were not analysed.
 - ``OPEN`` compares the stored pointer by value, so the host must open at a
   sequence outside the pointer span of the slot's earlier connection.
+
+Toward release 1.1: not signed off
+----------------------------------
+
+An IR ECO on release 1.0's routed layout (commit ``4af798e``, level
+``oldmeldrum_ack_eco``, configuration ``signoff/oldmeldrum_ack_eco.toml``)
+lowers the worst static drop at virus power from 5.51 to 4.59 mV on VDD and
+from 5.38 to 4.40 mV on VSS, within its aim of 4.6 mV. Its sign-off, run by
+``make signoff`` in a clean checkout of ``4af798e`` after release 1.0's
+layout had been rebuilt and signed off again, misses the ECO's goals of not
+giving back timing: setup +38.897 ps against +38.974 ps, and hold +9.992 ps
+against +10.15 ps. SIGNOFF FAIL, with 28 checks passed and only the goals check failed, on those two items. No release 1.1 is delivered, and release
+1.0 above stays the release; the run record IR ECO on the release 1.0
+layout gives the diagnosis, the trials and what limits the timing.
+
+``make eco-views`` builds the ECO's views into ``build/eco_handoff/``. Its
+GDS and netlist have the SHA-256 sums ``70f42451`` and ``d41d5d35`` (first eight
+digits), its netlist differs from release 1.0's only in fill cell
+instances, and its LEF abstract is release 1.0's byte for byte.

@@ -35,3 +35,6 @@ signoff,release,b743c9e,0.039,0.000,0.010,,0,17371,92583,"release: make signoff 
 eco,ir_T1,6fc3444,,,,,,,,"IR ECO trial on the release layout, uncommitted settings: the four spine strap windows only, at global route; signoff --only ir: VDD 4.57 / VSS 5.37 mV; figures as noted then, folder not kept"
 eco,ir_T4,6fc3444,,,,,,,,"IR ECO trial, uncommitted settings: T1, the VSS piece at bank 2's north edge and buffer moves, at global route; signoff --only ir: VDD 4.57 / VSS 4.40 mV; figures as noted then, folder not kept"
 eco,ir_T5,4af798e,0.032,0.000,0.029,19,0,,,"IR ECO as committed (T4 and the move of clkbuf_2_1_0__026096_), routed; the stage's own final timing at SS; signoff --only frozen,ir (eco_fi): frozen 8 of 8, VDD 4.59 / VSS 4.40 mV"
+eco,ir_T6,4af798e,0.039,0.000,0.009,,0,,,"IR ECO trial: the committed straps and VSS piece with no cell moved (uncommitted override of eco_moves), routed; signoff --only slack,ir (t6): setup +38.974 ps, hold +8.997 ps on rx_data[78], VDD 4.56 / VSS 4.40 mV; not kept"
+signoff,release_rebuild,4af798e,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a clean checkout of 4af798e, release 1.0's layout rebuilt with the same checksums: SIGNOFF PASS, lock compared, figures as release 1.0; own checks 10 of 10"
+signoff,eco,4af798e,0.039,0.000,0.010,19,0,17371,92583,"same run, the IR ECO's layout: SIGNOFF FAIL on goals alone (setup 0.038897 < 0.038974, hold 0.009992 < 0.01015), 28 checks passed; IR 4.59 / 4.40 mV, 197.40 mW, clock skew 32.8 ps; own checks 11 of 11; not signed off"

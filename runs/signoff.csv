@@ -22,3 +22,26 @@ oldmeldrum_ack,setup_slack_ns,0.038974
 oldmeldrum_ack,synth_cells,92583
 oldmeldrum_ack,timed_endpoints,100493
 oldmeldrum_ack,wire_length_um,999265
+oldmeldrum_ack_eco,bench_ack_latency_cycles,11
+oldmeldrum_ack_eco,bench_idle_end_ns,4670.4
+oldmeldrum_ack_eco,bench_idle_start_ns,510.4
+oldmeldrum_ack_eco,bench_same_connection_interval_cycles,2
+oldmeldrum_ack_eco,bench_sustained_end_ns,13201.6
+oldmeldrum_ack_eco,bench_sustained_rx_events_per_cycle,1
+oldmeldrum_ack_eco,bench_sustained_snoop_lines_per_cycle,0.25
+oldmeldrum_ack_eco,bench_sustained_start_ns,5201.6
+oldmeldrum_ack_eco,bench_virus_end_ns,4004
+oldmeldrum_ack_eco,bench_virus_start_ns,2004
+oldmeldrum_ack_eco,cell_area_um2,17371.1
+oldmeldrum_ack_eco,core_area_um2,72740
+oldmeldrum_ack_eco,die_area_um2,73933.7
+oldmeldrum_ack_eco,excepted_endpoints,1112
+oldmeldrum_ack_eco,exceptions,14
+oldmeldrum_ack_eco,hold_slack_ns,0.009992
+oldmeldrum_ack_eco,max_delays_ns,0.8
+oldmeldrum_ack_eco,period_ns,0.8
+oldmeldrum_ack_eco,power_mw,197.401
+oldmeldrum_ack_eco,setup_slack_ns,0.038897
+oldmeldrum_ack_eco,synth_cells,92583
+oldmeldrum_ack_eco,timed_endpoints,100493
+oldmeldrum_ack_eco,wire_length_um,999795

@@ -228,3 +228,66 @@ ir                pass           pass           pass
 clocks and SDC    pass           stopped        pass
 lock              pass           pass           pass
 ================  =============  =============  =============
+
+Release 1.1 run
+---------------
+
+Release 1.1 was signed off by ``make signoff`` in a clean clone of
+``4af798e``, placed so that the locked limits are compared, with
+``build/`` a link to an empty folder and ``SIGNOFF_JOBS=10``. The target
+rebuilt release 1.0's layout, ran the IR ECO on it, and then ran, one after
+the other, the release layout's sign-off and own checks and the ECO's
+sign-off and own checks. The rebuilt release layout has the checksums of
+release 1.0 (DEF ``b8bd6fec``, netlist ``9769c269``, GDS ``7e61dc73``).
+
+The release layout's run ``oldmeldrum_ack`` took 8,013 s and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 1000 s
+   PASS  slack        36 of 36 items passed, 1006 s
+   PASS  ir           2 of 2 items passed, 2157 s
+   PASS  mutants      2 of 2 items passed, 3166 s
+   PASS  drc          3 of 3 items passed, 3238 s
+   PASS  clocks       16 of 16 items passed, 8012 s
+   PASS  sdc          23 of 23 items passed, 8013 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the release 1.0 run, and ``runs/signoff.csv``
+came out unchanged: setup +38.974 ps, hold +10.15 ps, 197.33 mW of virus
+power, IR drop 5.51 mV (0.79%), ``core_clk`` skew 23.3 ps, 92,583 cells. The
+checks took longer than in the release 1.0 run (the ``sdc`` check 8,013 s
+against 4,012 s) on this build machine. The own checks passed 10 of 10,
+with the figures of release 1.0.
+
+The ECO's run ``oldmeldrum_ack_eco`` took 8,001 s on the ECO's layout and
+gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 771 s
+   PASS  slack        36 of 36 items passed, 970 s
+   PASS  ir           2 of 2 items passed, 2284 s
+   PASS  drc          3 of 3 items passed, 3102 s
+   PASS  clocks       16 of 16 items passed, 8001 s
+   PASS  sdc          23 of 23 items passed, 8001 s
+   FAIL  goals        6 of 8 items passed, 0 s
+   SIGNOFF FAIL oldmeldrum_ack_eco (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The two failed goals are ``setup_slack_ns`` (0.038897, at least 0.038974)
+and ``hold_slack_ns`` (0.009992, at least 0.01015); virus power
+(197.40 mW, at most 199.30) and the design goals passed. Its other figures
+are IR drop 4.59 mV (0.66%), ``core_clk`` skew 32.8 ps, port skew 11.5 ps
+and clock slew 25.9 ps. The run wrote its 23 figures to
+``runs/signoff.csv`` under ``oldmeldrum_ack_eco``, so a later run of this
+layout is compared with them. The ECO's own checks (the ECO stage's slack,
+router and overflow checks, the drop aim on this run, and the release's
+own checks again on the ECO's layout) follow in ``make eco-own``;
+they passed 11 of 11: ECO stage slack +31.6 ps setup and +29.4 ps hold at
+SS, 0 router violations, overflow 19, drop 4.59 / 4.40 mV against the aim
+of 4.6 mV, scan shift 16 of 16 chains, four-state 4 of 4, SLVT share 8.02%,
+``core_clk`` skew 29.3 ps SS and 21.9 ps FF, idle 11.3% of sustained (8.16 /
+72.43 mW), the power breakdown, and utilization 56.7% placed and 58.9%
+routed. ``make signoff`` exited 1 for the ECO's sign-off.
+
+The run record IR ECO on the release 1.0 layout explains the two misses.
+Release 1.1 is therefore not signed off.
