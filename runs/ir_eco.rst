@@ -220,8 +220,8 @@ VDD peak moved to ``clkbuf_2_1_0__026096_`` at the spine's north edge
 fell 0.2 to 0.6 mV more than the straps alone gave them. T5 is the ECO as
 committed. Its drop figures were measured again from this layout in two
 sign-off runs: ``--only frozen,ir`` on the layout built in the working
-folder, and the ECO's whole sign-off in the release 1.1 run; both gave 4.59
-and 4.40 mV.
+folder, and the ECO's whole sign-off in the ``make signoff`` run on
+``4af798e``; both gave 4.59 and 4.40 mV.
 
 Result
 ------

@@ -229,11 +229,11 @@ clocks and SDC    pass           stopped        pass
 lock              pass           pass           pass
 ================  =============  =============  =============
 
-Release 1.1 run
----------------
+Release 1.1 candidate run
+-------------------------
 
-Release 1.1 was signed off by ``make signoff`` in a clean clone of
-``4af798e``, placed so that the locked limits are compared, with
+``make signoff`` ran once in a clean clone of ``4af798e``, the candidate
+for release 1.1, placed so that the locked limits are compared, with
 ``build/`` a link to an empty folder and ``SIGNOFF_JOBS=10``. The target
 rebuilt release 1.0's layout, ran the IR ECO on it, and then ran, one after
 the other, the release layout's sign-off and own checks and the ECO's

@@ -144,7 +144,7 @@ to `build/`, which may be a link to a cache folder.
 | `make signoff` | the whole sign-off of release 1.0's layout and then of the ECO's, each recorded in `runs/signoff.csv` and followed by the own checks |
 | `make eco-final`, `make eco-gds`, `make eco-images` | the IR ECO on the routed release 1.0 layout, in `build/eco/`, its GDS and pictures |
 | `make eco-signoff` | the ECO's sign-off (`signoff/oldmeldrum_ack_eco.toml`) and its own checks, the 4.6 mV drop aim among them |
-| `make views`, `make eco-views` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/eco_handoff/`, with their checksums (`make view-checksums`, `make eco-view-checksums`) |
+| `make views`, `make eco-views` | the hand-off views of release 1.0 in `build/handoff/` and of the ECO's layout in `build/eco_handoff/`, with their checksums (`make view-checksums`, `make eco-view-checksums`) |
 | `make ir-spots` | the 20 worst cells of each rail from a sign-off run (`IR_RUN`), with what limits each, and a comparison with an earlier run (`SPOTS_BEFORE`) |
 | `make ir-map reports` | the IR maps and the three reports from a sign-off run (`SIGNOFF_RUN`, `IR_RUN`) |
 
