@@ -19,7 +19,7 @@ $(ECO_DIR)/eco.odb: $(call stamp,eco_ir,eco/ir_eco.tcl eco/settings.tcl $(PNR_SE
 	@mkdir -p $(ECO_DIR)
 	$(ECO_ENV) ECO_START=$(ECO_START) laypnr -exit eco/ir_eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }
-	grep -E 'FLW-007[0-5]|DRT-9910|Number of violations' $(ECO_DIR)/eco.log | tail -n 24
+	grep -E 'FLW-007[0-9]|DRT-9910|Number of violations' $(ECO_DIR)/eco.log | tail -n 24
 	cp $(PNR_DIR)/floorplan.def $(ECO_DIR)/floorplan.def
 
 $(ECO_DIR)/final.def: $(call stamp,eco_final,flow/final.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(ECO_DIR)/eco.odb.sha $(PNR_SRAM_SHA)
