@@ -305,9 +305,9 @@ eco-overflow-fault:
 	done
 
 # The ECO's layout picture, and the spine window around the release's VDD peak
-# before and after, with the four cells moved there.
+# before and after, with the peak's two clock buffers marked.
 ECO_PICTURE_WINDOW := 160 95 200 125
-ECO_PICTURE_MOVED := clkbuf_leaf_0__026090_ clkbuf_2_0__f__026090_ clkbuf_leaf_4__026090_ rebuffer11382
+ECO_PICTURE_MARKED := clkbuf_leaf_0__026090_ clkbuf_2_0__f__026090_
 
 .PHONY: eco-images
 eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.py scripts/layout_image.py
@@ -315,7 +315,7 @@ eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.p
 		klayout -zz -r scripts/layout_image.py > $(ECO_DIR)/image.log 2>&1 || { tail -n 20 $(ECO_DIR)/image.log; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) BEFORE_GDS=$(PNR_DIR)/final.gds AFTER_GDS=$(ECO_DIR)/final.gds \
 		BEFORE_DEF=$(PNR_DIR)/final.def AFTER_DEF=$(ECO_DIR)/final.def WINDOW="$(ECO_PICTURE_WINDOW)" \
-		MOVED="$(ECO_PICTURE_MOVED)" IMAGE=doc/images/eco_spine.png klayout -zz -r scripts/eco_window_image.py
+		MARKED="$(ECO_PICTURE_MARKED)" IMAGE=doc/images/eco_spine.png klayout -zz -r scripts/eco_window_image.py
 
 # The aim is met when the ECO's sign-off run has no cell above it on either rail.
 eco-ir-aim:

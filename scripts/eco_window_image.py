@@ -5,12 +5,12 @@ Run by KLayout (klayout -zz -r). Environment:
   BEFORE_GDS, AFTER_GDS   the release's and the ECO's GDS
   BEFORE_DEF, AFTER_DEF   their DEFs, for the places of the cells
   WINDOW                  x_low y_low x_high y_high in um
-  MOVED                   instance names to mark (the ECO's moved cells)
+  MARKED                  instance names to mark, such as the hot spot's cells
   IMAGE                   PNG to write
 
 Supply straps are told from signal wires by width: on M5 and M6 every shape
 at least SUPPLY_WIDTH_UM wide is taken as supply. The cells of the window are
-drawn as outlines; the moved cells are filled, at their place in each layout.
+drawn as outlines; the marked cells are filled, at their place in each layout.
 """
 import os
 import re
@@ -32,13 +32,13 @@ platform = os.environ["PLATFORM_DIR"]
 window = [float(value) for value in os.environ["WINDOW"].split()]
 if len(window) != 4 or window[0] >= window[2] or window[1] >= window[3]:
     sys.exit(f"eco_window_image: bad WINDOW '{os.environ['WINDOW']}'")
-moved = set(os.environ.get("MOVED", "").split())
+marked = set(os.environ.get("MARKED", "").split())
 lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 masters = read_lef(lefs)
 
 
 def cells_in_window(path, dbu):
-    """Outlines in um of the placed standard cells that touch the window, and which are moved."""
+    """Outlines in um of the placed standard cells that touch the window, and which are marked."""
     cells = []
     found = set()
     section = False
@@ -61,19 +61,19 @@ def cells_in_window(path, dbu):
             width, height = masters[master]["size"]
             box = (x, y, x + width, y + height)
             if box[0] < window[2] and box[2] > window[0] and box[1] < window[3] and box[3] > window[1]:
-                cells.append((box, name in moved))
-                if name in moved:
+                cells.append((box, name in marked))
+                if name in marked:
                     found.add(name)
-    missing = moved - found
+    missing = marked - found
     if missing:
-        sys.exit(f"eco_window_image: {path}: moved cells not in the window: {' '.join(sorted(missing))}")
+        sys.exit(f"eco_window_image: {path}: marked cells not in the window: {' '.join(sorted(missing))}")
     return cells
 
 
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("window")
-kinds = ("frame", "cell", "M5", "M6", "moved")  # the last is drawn on top
+kinds = ("frame", "cell", "M5", "M6", "marked")  # the last is drawn on top
 targets = {name: picture.layer(number, 0) for number, name in enumerate(kinds)}
 window_box = db.DBox(*window)
 shift = window[2] - window[0] + GAP_UM
@@ -98,9 +98,9 @@ for panel, (gds, def_path) in enumerate(((os.environ["BEFORE_GDS"], os.environ["
             shapes.next()
     if not count:
         sys.exit(f"eco_window_image: {gds}: no supply shapes in the window")
-    for box, is_moved in cells_in_window(def_path, 1000.0):
+    for box, is_marked in cells_in_window(def_path, 1000.0):
         clipped = db.DBox(*box) & window_box
-        canvas.shapes(targets["moved" if is_moved else "cell"]).insert(clipped.transformed(offset))
+        canvas.shapes(targets["marked" if is_marked else "cell"]).insert(clipped.transformed(offset))
     canvas.shapes(targets["frame"]).insert(window_box.transformed(offset))
     print(f"panel {panel}: {gds}, {count} supply shapes")
 
@@ -110,7 +110,7 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-styles = {"frame": (0xff000000, 1, 1), "cell": (0xffb0b0b0, 1, 1), "moved": (0xffd03020, 0, 1),
+styles = {"frame": (0xff000000, 1, 1), "cell": (0xffb0b0b0, 1, 1), "marked": (0xffd03020, 0, 1),
           "M5": (0xff2050b0, 0, 1), "M6": (0xff30a040, 0, 1)}
 for number, name in enumerate(kinds):
     node = lay.LayerPropertiesNode()
