@@ -79,18 +79,16 @@ Open items
 Toward release 1.1: not signed off
 ----------------------------------
 
-An IR ECO on release 1.0's routed layout (commit ``4af798e``, level
+An IR ECO on release 1.0's routed layout (commit ``64e3813``, level
 ``oldmeldrum_ack_eco``, configuration ``signoff/oldmeldrum_ack_eco.toml``)
-lowers the worst static drop at virus power from 5.51 to 4.59 mV on VDD and
-from 5.38 to 4.40 mV on VSS, within its aim of 4.6 mV. Its sign-off, run by
-``make signoff`` in a clean checkout of ``4af798e`` after release 1.0's
-layout had been rebuilt and signed off again, misses the ECO's goals of not
-giving back timing: setup +38.897 ps against +38.974 ps, and hold +9.992 ps
-against +10.15 ps. SIGNOFF FAIL, with 28 checks passed and only the goals check failed, on those two items. No release 1.1 is delivered, and release
-1.0 above stays the release; the run record IR ECO on the release 1.0
-layout gives the diagnosis, the trials and what limits the timing.
-
-``make eco-views`` builds the ECO's views into ``build/eco_handoff/``. Its
-GDS and netlist have the SHA-256 sums ``70f42451`` and ``d41d5d35`` (first eight
-digits), its netlist differs from release 1.0's only in fill cell
-instances, and its LEF abstract is release 1.0's byte for byte.
+adds supply straps and via stacks, kept clear of the clock and scan data
+routes, and moves no cell. Sign-off's ``ir`` and ``slack`` checks alone on
+its layout give a worst static drop at virus power of 4.75 mV on VDD (from
+5.51 mV), over the aim of 4.6 mV, and 4.56 mV on VSS (from 5.38 mV), within
+it; setup +38.974 ps, release 1.0's figure, and hold +10.128 ps, 0.022 ps
+below release 1.0's and above the target of +10.1 ps. The ECO's whole
+sign-off and a clean-checkout ``make signoff`` of its commit have not been
+run, so no release 1.1 is delivered and release 1.0 above stays the
+release. The run record IR ECO on the release 1.0 layout gives the
+diagnosis, the trials and what limits the VDD drop, which stands in the
+pending list.

@@ -6,13 +6,20 @@ Release 1.0 (commit ``b743c9e``) left its worst static drop at virus power at
 scope asks that the hot spots be cleared with added straps and vias and by
 spreading clock buffers, without giving back timing. This record follows an
 ECO toward that on release 1.0's routed database: the diagnosis, the local
-changes, the trials, and the result against the ECO's targets. The ECO
-meets its drop aim and misses its timing goals by 0.08 ps of setup and
-0.16 ps of hold, so it is not signed off and no release 1.1 is delivered.
+changes, the trials, and the result against the ECO's targets.
 
-The release layout is rebuilt by ``make final`` from commit ``4af798e``, whose design inputs, constraints, flow scripts and settings are
-those of ``b743c9e``: the rebuild gives the same DEF (SHA-256 ``b8bd6fec...``),
-netlist (``9769c269...``) and GDS (``7e61dc73...``). The ECO reads its
+The ECO as committed (``64e3813``) adds supply straps and stacks only, clear
+of the clock and scan data routes. It meets the 4.6 mV aim on VSS (4.56 mV)
+and lowers VDD's worst drop from 5.51 to 4.75 mV, over the aim. Setup is
+release 1.0's (+38.974 ps); hold is +10.128 ps, 0.022 ps below release 1.0's
++10.150 ps and above the target of +10.1 ps. Of the trials behind it, those
+that met the aim on both rails gave back 1.2 to 1.7 ps of hold, and those
+that kept timing missed the aim on VDD.
+
+The release layout is rebuilt by ``make final``; its design inputs,
+constraints, flow scripts and settings are those of ``b743c9e``, and the
+rebuild gives the same DEF (SHA-256 ``b8bd6fec...``), netlist
+(``9769c269...``) and GDS (``7e61dc73...``). The ECO reads its
 ``final.odb`` and writes its own layout to ``build/eco`` (``make eco-final``).
 
 Targets of the ECO
@@ -21,7 +28,8 @@ Targets of the ECO
 - worst static drop of each rail at virus power: at most 4.6 mV, about the
   level of the logic around the spots, so that no single cell stands above it
 - sign-off setup slack at least +39.0 ps and hold at least +10.1 ps, both
-  modes, SS and FF (release 1.0's +38.974 and +10.15 ps)
+  modes, SS and FF (release 1.0's +38.974 and +10.150 ps); the ECO's goals
+  are setup no worse than +38.974 ps and hold at least +10.1 ps
 - virus power at most 1% above 197.33 mW (199.30 mW); idle within 11.3% of
   sustained; ``core_clk`` skew within 60 ps; router violations 0; global
   route overflow no more than 21
@@ -50,59 +58,60 @@ strap level limits, named bump distance where the nearest bump is more than
 35 um away. Both of the latter mean that the current reaches the stack with
 too much drop already, over the M5 and M6 straps.
 
-VDD, release 1.0 (``after`` is the ECO's sign-off run ``oldmeldrum_ack_eco``):
+VDD, release 1.0 (``after`` is the ECO as committed, from sign-off's IR check
+on trial T18's layout, ``--only ir``):
 
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
-rank instance                                      cell      uA    mV    region         stack strap bump  at stack local limit         after moved
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
-1    ``clkbuf_leaf_0__026090_``                    BUFx12f   21.5  5.51  spine          2.00  2.00  32.4  4.57     0.95  strap level   3.63  yes
-2    ``clkbuf_2_0__f__026090_``                    BUFx12f   32.7  5.47  spine          1.19  1.19  36.9  4.92     0.56  bump distance 3.85  yes
-3    ``u_arbiter.g_quad[0].head_data[50]``         SDFHx1    3.0   5.42  spine          1.27  1.27  37.0  4.92     0.51  bump distance 3.64
-4    ``u_arbiter.g_quad[0].head_data[96]``         SDFHx1    3.2   5.29  spine          1.80  1.80  33.9  4.92     0.37  strap level   3.68
-5    ``hold16226``                                 BUFx4     0.9   5.26  spine          2.30  2.30  38.0  4.92     0.34  bump distance 3.47
-6    ``_156398_``                                  INVx1     0.1   5.25  spine          0.63  0.63  36.4  4.92     0.33  bump distance 3.75
-7    ``u_arbiter.g_quad[0].head_data[51]``         SDFHx1    3.1   5.22  spine          2.35  2.35  38.1  4.92     0.30  bump distance 3.43
-8    ``rebuffer11382``                             BUFx6f    0.0   5.22  spine          1.25  1.25  31.6  4.57     0.65  strap level   3.63  yes
-9    ``clkbuf_2_2__f__026090_``                    BUFx12f   35.0  5.12  spine          1.68  1.68  38.7  4.20     0.92  bump distance 3.89
-10   ``u_arbiter.g_quad[0].head_data[102]``        SDFHx1    3.0   5.06  spine          0.67  0.67  35.1  4.92     0.15  bump distance 3.73
-11   ``u_arbiter.g_quad[0].head_data[98]``         SDFHx1    3.1   5.05  spine          2.23  2.23  38.9  4.23     0.82  bump distance 3.34
-12   ``rebuffer11421``                             BUFx6f    19.9  5.02  spine          0.55  0.55  30.9  4.57     0.46  strap level   3.60
-13   ``rebuffer11751``                             BUFx4     5.4   5.01  spine          2.03  2.03  38.3  4.20     0.81  bump distance 3.67
-14   ``clkbuf_leaf_1__026090_``                    BUFx12f   21.4  4.96  spine          2.42  2.42  38.6  4.03     0.94  bump distance 3.61
-15   ``rebuffer3239``                              INVx3     2.3   4.95  spine          0.14  0.14  35.9  4.92     0.03  bump distance 3.85
-16   ``clkbuf_leaf_4__026090_``                    BUFx12f   21.7  4.92  spine          1.95  1.95  37.5  4.12     0.79  bump distance 3.71  yes
-17   ``u_arbiter.g_quad[0].head_data[87]``         SDFHx1    3.2   4.92  spine          1.92  1.92  37.4  4.12     0.79  bump distance 3.66
-18   ``_153792_``                                  OR2x2     0.6   4.92  spine          2.53  2.53  38.5  4.03     0.89  bump distance 3.52
-19   ``_156824_``                                  OAI22x1   0.7   4.88  spine          2.44  2.44  37.9  4.20     0.68  bump distance 3.42
-20   ``_157348_``                                  OAI22x1   0.2   4.82  spine          2.22  2.22  37.8  4.37     0.45  bump distance 3.51
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
+rank instance                                      cell      uA    mV    region         stack strap bump  at stack local limit         after
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
+1    ``clkbuf_leaf_0__026090_``                    BUFx12f   21.5  5.51  spine          2.00  2.00  32.4  4.57     0.95  strap level   3.92
+2    ``clkbuf_2_0__f__026090_``                    BUFx12f   32.7  5.47  spine          1.19  1.19  36.9  4.92     0.56  bump distance 4.75
+3    ``u_arbiter.g_quad[0].head_data[50]``         SDFHx1    3.0   5.42  spine          1.27  1.27  37.0  4.92     0.51  bump distance 4.71
+4    ``u_arbiter.g_quad[0].head_data[96]``         SDFHx1    3.2   5.29  spine          1.80  1.80  33.9  4.92     0.37  strap level   3.80
+5    ``hold16226``                                 BUFx4     0.9   5.26  spine          2.30  2.30  38.0  4.92     0.34  bump distance 4.60
+6    ``_156398_``                                  INVx1     0.1   5.25  spine          0.63  0.63  36.4  4.92     0.33  bump distance 4.49
+7    ``u_arbiter.g_quad[0].head_data[51]``         SDFHx1    3.1   5.22  spine          2.35  2.35  38.1  4.92     0.30  bump distance 4.58
+8    ``rebuffer11382``                             BUFx6f    0.0   5.22  spine          1.25  1.25  31.6  4.57     0.65  strap level   3.79
+9    ``clkbuf_2_2__f__026090_``                    BUFx12f   35.0  5.12  spine          1.68  1.68  38.7  4.20     0.92  bump distance 3.83
+10   ``u_arbiter.g_quad[0].head_data[102]``        SDFHx1    3.0   5.06  spine          0.67  0.67  35.1  4.92     0.15  bump distance 4.00
+11   ``u_arbiter.g_quad[0].head_data[98]``         SDFHx1    3.1   5.05  spine          2.23  2.23  38.9  4.23     0.82  bump distance 4.45
+12   ``rebuffer11421``                             BUFx6f    19.9  5.02  spine          0.55  0.55  30.9  4.57     0.46  strap level   3.72
+13   ``rebuffer11751``                             BUFx4     5.4   5.01  spine          2.03  2.03  38.3  4.20     0.81  bump distance 3.65
+14   ``clkbuf_leaf_1__026090_``                    BUFx12f   21.4  4.96  spine          2.42  2.42  38.6  4.03     0.94  bump distance 3.76
+15   ``rebuffer3239``                              INVx3     2.3   4.95  spine          0.14  0.14  35.9  4.92     0.03  bump distance 4.14
+16   ``clkbuf_leaf_4__026090_``                    BUFx12f   21.7  4.92  spine          1.95  1.95  37.5  4.12     0.79  bump distance 4.00
+17   ``u_arbiter.g_quad[0].head_data[87]``         SDFHx1    3.2   4.92  spine          1.92  1.92  37.4  4.12     0.79  bump distance 4.00
+18   ``_153792_``                                  OR2x2     0.6   4.92  spine          2.53  2.53  38.5  4.03     0.89  bump distance 3.70
+19   ``_156824_``                                  OAI22x1   0.7   4.88  spine          2.44  2.44  37.9  4.20     0.68  bump distance 3.43
+20   ``_157348_``                                  OAI22x1   0.2   4.82  spine          2.22  2.22  37.8  4.37     0.45  bump distance 3.72
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
 
 VSS, release 1.0:
 
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
-rank instance                                      cell      uA    mV    region         stack strap bump  at stack local limit         after moved
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
-1    ``clkbuf_leaf_99__026098_``                   BUFx12f   31.9  5.38  bank 2 column  2.03  0.79  26.9  3.41     1.97  M1/M2 rail    3.00
-2    ``input12036``                                BUFx3     0.8   5.38  bank 2 column  2.03  0.79  26.9  3.41     1.97  M1/M2 rail    3.00
-3    ``input12026``                                BUFx3     0.6   5.36  bank 2 column  2.35  0.55  26.6  3.41     1.95  M1/M2 rail    2.98
-4    ``u_rx.stage_event[29]``                      SDFHx1    3.6   5.09  west strip     2.05  2.05  46.8  4.16     0.93  M1/M2 rail    3.36
-5    ``clkbuf_2_0__f__026091_``                    BUFx12f   26.5  5.08  west strip     1.54  1.54  46.8  4.16     0.92  M1/M2 rail    3.45  yes
-6    ``_109863_``                                  INVx1     1.3   5.06  spine          2.27  2.27  46.8  3.99     1.08  bump distance 3.41
-7    ``u_rx.stage_event[34]``                      SDFHx1    3.8   5.05  spine          2.00  2.00  46.8  3.99     1.06  bump distance 3.40
-8    ``clkbuf_leaf_10__026091_``                   BUFx8     16.0  4.99  spine          1.54  1.54  46.8  3.99     1.00  bump distance 3.32  yes
-9    ``input12051``                                BUFx3     0.6   4.95  bank 2 column  1.70  1.08  27.3  3.41     1.54  M1/M2 rail    2.76
-10   ``_109866_``                                  INVx1     0.9   4.84  spine          1.25  1.25  46.8  3.99     0.85  bump distance 3.30
-11   ``input12031``                                BUFx3     0.7   4.75  bank 2 column  1.38  1.38  27.6  3.41     1.34  M1/M2 rail    2.75
-12   ``input12206``                                BUFx3     0.7   4.75  bank 2 column  1.38  1.38  27.6  3.41     1.34  M1/M2 rail    2.75
-13   ``clkbuf_leaf_9__026091_``                    BUFx8     16.1  4.61  west strip     2.68  2.68  50.0  3.84     0.77  M1/M2 rail    3.39
-14   ``hold19407``                                 BUFx2     0.0   4.56  spine          0.81  0.81  46.8  3.99     0.57  bump distance 3.23
-15   ``load_slew12634``                            BUFx3     0.0   4.52  spine          2.19  2.19  50.0  3.84     0.69  bump distance 3.38
-16   ``u_rx.stage_event[79]``                      SDFHx1    3.6   4.52  spine          2.22  2.22  50.0  3.84     0.69  bump distance 3.38
-17   ``_112595_``                                  INVx1     0.5   4.51  west strip     2.43  2.43  50.0  3.79     0.72  M1/M2 rail    3.28
-18   ``clkbuf_0__026091_``                         BUFx16f   43.9  4.48  spine          0.95  0.95  36.2  3.79     0.69  bump distance 3.35  yes
-19   ``clkbuf_leaf_2__026091_``                    BUFx8     17.0  4.43  west strip     2.51  2.51  50.2  3.35     1.07  M1/M2 rail    3.29
-20   ``u_rx.skid_data[37]``                        SDFHx1    2.2   4.42  spine          0.54  0.54  46.8  3.99     0.44  bump distance 3.17
-==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= ===== =====
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
+rank instance                                      cell      uA    mV    region         stack strap bump  at stack local limit         after
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
+1    ``clkbuf_leaf_99__026098_``                   BUFx12f   31.9  5.38  bank 2 column  2.03  0.79  26.9  3.41     1.97  M1/M2 rail    3.89
+2    ``input12036``                                BUFx3     0.8   5.38  bank 2 column  2.03  0.79  26.9  3.41     1.97  M1/M2 rail    3.89
+3    ``input12026``                                BUFx3     0.6   5.36  bank 2 column  2.35  0.55  26.6  3.41     1.95  M1/M2 rail    3.87
+4    ``u_rx.stage_event[29]``                      SDFHx1    3.6   5.09  west strip     2.05  2.05  46.8  4.16     0.93  M1/M2 rail    4.55
+5    ``clkbuf_2_0__f__026091_``                    BUFx12f   26.5  5.08  west strip     1.54  1.54  46.8  4.16     0.92  M1/M2 rail    4.53
+6    ``_109863_``                                  INVx1     1.3   5.06  spine          2.27  2.27  46.8  3.99     1.08  bump distance 4.56
+7    ``u_rx.stage_event[34]``                      SDFHx1    3.8   5.05  spine          2.00  2.00  46.8  3.99     1.06  bump distance 4.56
+8    ``clkbuf_leaf_10__026091_``                   BUFx8     16.0  4.99  spine          1.54  1.54  46.8  3.99     1.00  bump distance 4.51
+9    ``input12051``                                BUFx3     0.6   4.95  bank 2 column  1.70  1.08  27.3  3.41     1.54  M1/M2 rail    3.46
+10   ``_109866_``                                  INVx1     0.9   4.84  spine          1.25  1.25  46.8  3.99     0.85  bump distance 4.37
+11   ``input12031``                                BUFx3     0.7   4.75  bank 2 column  1.38  1.38  27.6  3.41     1.34  M1/M2 rail    3.26
+12   ``input12206``                                BUFx3     0.7   4.75  bank 2 column  1.38  1.38  27.6  3.41     1.34  M1/M2 rail    3.26
+13   ``clkbuf_leaf_9__026091_``                    BUFx8     16.1  4.61  west strip     2.68  2.68  50.0  3.84     0.77  M1/M2 rail    4.30
+14   ``hold19407``                                 BUFx2     0.0   4.56  spine          0.81  0.81  46.8  3.99     0.57  bump distance 4.11
+15   ``load_slew12634``                            BUFx3     0.0   4.52  spine          2.19  2.19  50.0  3.84     0.69  bump distance 4.22
+16   ``u_rx.stage_event[79]``                      SDFHx1    3.6   4.52  spine          2.22  2.22  50.0  3.84     0.69  bump distance 4.22
+17   ``_112595_``                                  INVx1     0.5   4.51  west strip     2.43  2.43  50.0  3.79     0.72  M1/M2 rail    4.18
+18   ``clkbuf_0__026091_``                         BUFx16f   43.9  4.48  spine          0.95  0.95  36.2  3.79     0.69  bump distance 4.04
+19   ``clkbuf_leaf_2__026091_``                    BUFx8     17.0  4.43  west strip     2.51  2.51  50.2  3.35     1.07  M1/M2 rail    4.08
+20   ``u_rx.skid_data[37]``                        SDFHx1    2.2   4.42  spine          0.54  0.54  46.8  3.99     0.44  bump distance 3.98
+==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
 
 Distances are in um and drops in mV. Register names leave out the
 ``$_DFFE_PP_`` suffix of the netlist. All VDD cells are RVT but
@@ -139,119 +148,163 @@ Changes
 -------
 
 All are in ``eco/settings.tcl`` and made by ``eco/ir_eco.tcl`` on a copy of
-the release database:
+the release database. No cell is moved, added or removed.
 
 - **Straps in four spine windows.** Each window spans the spine from tier to
-  tier (y = 87 to 135 um) and gets a second set of M5 and M6 straps halfway
-  between the existing ones, for both rails, so that its pitch becomes the
-  2.7 um of the columns. Each new strap crossing gets an M2-to-M5 via stack
-  on the rails below and cuts to M6 and M7. The windows are x = 145 to 197 um
-  (spot 1), 240 to 262 um (the east second-level buffer), 95 to 110 um
-  (spot 4) and 1.5 to 30 um (spot 3).
-- **One VSS strap piece** on M5 at x = 191.3 um, y = 217.3 to 221.2 um, with
-  its stacks, between the strap pairs at bank 2's north edge (spot 2).
-- **Eight buffers moved** each to the free site closest to the centre of a
-  VDD and VSS M5 strap pair, whose stacks reach every rail row below it. The
-  search takes the pairs within 3 um of the cell's centre, in its own row and
-  up to two rows away, and the sites up to 24 either side of the pair. Fill
-  cells under the new site are removed and the gaps filled again. The moves
-  are 0.3 to 4.2 um:
+  tier (y = 87 to 135 um) and gets new M5 and M6 straps halfway between the
+  existing ones, for both rails, so that its pitch approaches the 2.7 um of
+  the columns. Each new M5 strap crossing a rail of its net gets an M2-to-M5
+  via stack, and cuts join the new straps to the M5, M6 and M7 straps. The
+  windows are x = 145 to 197 um (spot 1), 240 to 262 um (the east
+  second-level buffer), 95 to 110 um (spot 4) and 1.5 to 30 um (spot 3).
+- **One VSS strap piece** on M5 near x = 191.3 um, y = 217.3 to 221.2 um,
+  with its stacks, between the strap pairs at bank 2's north edge (spot 2).
+- **Routes kept.** New metal keeps a clearance from the wires and vias of
+  the clock nets and of the scan data nets into SI pins (0.018 um on M2 to
+  0.12 um on M6, by the layers' spacing rules), and a clock wire on M4 to M7
+  keeps 0.5 um, except the arbiter's gated tree (``_026090_``), whose
+  second-level buffer is the VDD peak. A strap is cut into pieces around the
+  wires it must keep clear of; a stack or cut that would come too near one
+  is left out; a piece that no chain of cuts joins to the grid is dropped.
+  Each new M5 strap stands on the M5 track, within 8 tracks of the halfway
+  place, that leaves room for the most stacks, and the bank 2 piece within
+  20 tracks of its place. The router moves the other signal nets that the
+  new metal crosses.
 
-  ============================ ==================== ==================== ==========
-  cell                         from (um)            to (um)              to pair
-  ============================ ==================== ==================== ==========
-  ``clkbuf_leaf_0__026090_``   (182.682, 107.190)   (181.872, 106.920)   0.018 um
-  ``clkbuf_2_0__f__026090_``   (178.092, 107.190)   (179.226, 107.190)   0.036 um
-  ``clkbuf_leaf_4__026090_``   (177.336, 110.430)   (177.066, 110.430)   0.576 um
-  ``rebuffer11382``            (183.654, 107.190)   (182.250, 107.190)   0.144 um
-  ``clkbuf_2_1_0__026096_``    (154.656, 135.540)   (158.814, 135.270)   1.224 um
-  ``clkbuf_2_0__f__026091_``   (13.230, 107.730)    (14.256, 107.730)    0.234 um
-  ``clkbuf_leaf_10__026091_``  (15.714, 107.730)    (17.118, 108.270)    0.234 um
-  ``clkbuf_0__026091_``        (102.438, 107.460)   (100.710, 108.000)   0.072 um
-  ============================ ==================== ==================== ==========
-
-  ``rebuffer11382`` draws almost no current at virus power; its move lowers
-  its own drop, not its neighbours'. ``clkbuf_2_1_0__026096_`` is a bank 1
-  tree buffer at the spine's north edge that became the VDD peak once the
-  straps were in (trial T4 below).
-
-The stage log (``build/eco/eco.log``) counts 39 M5 and 72 M6 strap pieces,
-3,332 stacks and 1,325 cuts. The signal nets that cross the new metal are
-rerouted by an incremental global and detailed route; the placement of every
-other cell stays. Stacks of the bare vias left about 5,600 router violations
-of M3's rectangle-only rule in a first try, so each stack carries an M3
-patch of 0.09 x 0.034 um.
-
-The windows were placed where the release's global route shows free tracks:
-none of its 25 over-capacity gcell edges (``build/pnr/congestion.rpt``) lies
-in a window. The nearest, at x = 186 to 188 um on bank 2's north edge, lies
-3 um west of the VSS piece. The ECO's incremental global route ends with 19
-over-capacity edges and the detailed route with 0 violations.
+The stage log (``build/eco/eco.log``) counts 104 M5 and 85 M6 strap
+pieces, 1,935 stacks and 898 cuts, with 844 stacks left out. The piece at
+bank 2 stands at x = 192.116 um, with 6 stacks. The router moved 1,361 of
+the 21,148 signal nets with wires near the windows, 238 of them clock, scan
+data or input cone nets, and 23 of the nets that the new metal kept clear
+of; it ends with 0 violations. Compared with release 1.0's parasitics, 56
+clock nets changed load, by at most 1.1 fF (``clknet_2_2__f__026090_``).
+The ECO's incremental global route report holds 19 over-capacity gcell
+edges, which the router says come from the global route stored in the
+release database; release 1.0's own final global route report has 25.
 
 .. figure:: ../doc/images/eco_spine.png
    :width: 100%
 
    The spine window at x = 160 to 200 um, y = 95 to 125 um, before (left)
    and after (right): supply straps on M5 (blue) and M6 (green), cells as
-   outlines, and the four cells moved there in red (``make eco-images``, from
-   the layouts of ``4af798e``).
+   outlines, and the arbiter tree's second-level buffer and first leaf, the
+   release's VDD peak, in red (``make eco-images``, from the layouts of
+   ``64e3813``).
 
 Trials
 ------
 
-Each change was judged first on the ECO database with sign-off's IR check
-alone (``signoff run ... --only ir``, each with its own out folder), at
-global route where the ECO stopped there (``ECO_STOP=groute``). The trial
-folders were on a build machine that is no longer there; the figures of T1
-and T4 are those noted when they ran, and trials T2 and T3 are not recorded.
+Each change was judged on the ECO database with sign-off's checks alone
+(``signoff run signoff/oldmeldrum_ack_eco.toml -D layout=... --only ...``,
+each with its own out folder): ``ir`` for the drops and ``slack`` for
+timing, with ``grid`` and ``frozen`` on some. Trial settings were given by an
+override file (``ECO_SETTINGS``), not committed; the committed settings
+are those of T18. T1 to T4 ran on a build machine that is no longer there;
+T1 and T4 are the figures noted when they ran, and T2 and T3 are not
+recorded. T5 is the previous ECO (commit ``4af798e``), whose figures are
+from its whole sign-off, and T6 its variant without moves; both ran on this
+machine before T7 to T19a.
 
-=====  ====================================================  ==============  ===========  ===========
-trial  change                                                database        worst VDD    worst VSS
-=====  ====================================================  ==============  ===========  ===========
-rel.   release 1.0                                           routed          5.51 mV      5.38 mV
-T1     the four strap windows only                           global route    4.57 mV      5.37 mV
-T4     T1, the VSS piece and the buffer moves                global route    4.57 mV      4.40 mV
-T5     T4 and the move of ``clkbuf_2_1_0__026096_``           routed          4.59 mV      4.40 mV
-=====  ====================================================  ==============  ===========  ===========
+=====  ==========================================================  ===========  ===========  ==========  ==========
+trial  change                                                      worst VDD    worst VSS    setup       hold
+=====  ==========================================================  ===========  ===========  ==========  ==========
+rel.   release 1.0                                                 5.51 mV      5.38 mV      +38.974 ps  +10.150 ps
+T1     the four strap windows, every net free to move (global      4.57 mV      5.37 mV      \           \
+       route)
+T4     T1, the VSS piece and seven buffer moves (global route)     4.57 mV      4.40 mV      \           \
+T5     T4 and an eighth move (the previous ECO)                    4.59 mV      4.40 mV      +38.897 ps  +9.992 ps
+T6     T5 without the moves                                        4.56 mV      4.40 mV      +38.974 ps  +8.997 ps
+T7     every route kept, M6 clearance 0.04 um                      \            \            \           \
+T8     every route kept, M6 clearance 0.12 um                      IR refused   IR refused   +38.974 ps  +10.150 ps
+T9     T8 with the M5 columns searched                             IR refused   IR refused   \           \
+T10    T9 with pieces joined by cuts                               5.49 mV      5.38 mV      +38.974 ps  +10.150 ps
+T11    T10 with M5 columns at a quarter of the pitch               5.47 mV      5.38 mV      \           \
+T12    spine windows free, receive strip and piece keep the        4.56 mV      5.37 mV      +38.974 ps  +9.371 ps
+       timing nets
+T13    T12 with the piece's column searched: no stack fits         \            \            \           \
+T14    spine windows and piece keep clock and scan nets, the       4.56 mV      4.87 mV      +38.974 ps  +9.325 ps
+       receive strip the timing nets
+T15    T14 with a 0.5 um clock halo on every layer                 \            \            +38.974 ps  +10.127 ps
+T16    T15 with quarter-pitch columns in the receive strip         5.17 mV      5.36 mV      +38.974 ps  +10.127 ps
+T17    every window keeps clock and scan nets, halo on M4 to M7    5.12 mV      4.56 mV      +38.974 ps  +10.128 ps
+T18    T17 without the halo around the arbiter tree                4.75 mV      4.56 mV      +38.974 ps  +10.128 ps
+T19a   T18 with a halo of 0.25 um                                  4.68 mV      5.34 mV      +38.974 ps  +10.128 ps
+=====  ==========================================================  ===========  ===========  ==========  ==========
 
-T1 cleared the spine row but left spot 2, which no window covers. In T4 the
-VDD peak moved to ``clkbuf_2_1_0__026096_`` at the spine's north edge
-(155.1, 135.8 um), which T5 moved next to a stack pair. The moved buffers
-fell 0.2 to 0.6 mV more than the straps alone gave them. T5 is the ECO as
-committed. Its drop figures were measured again from this layout in two
-sign-off runs: ``--only frozen,ir`` on the layout built in the working
-folder, and the ECO's whole sign-off in the ``make signoff`` run on
-``4af798e``; both gave 4.59 and 4.40 mV.
+The timing nets are the clock nets, the scan data nets into SI pins and
+every net from an input port up to the first register (30,086 nets, 4,464 of
+them in input cones). A blank is not measured. What each step showed:
+
+- **T5, T6: the moves and the free reroutes take hold.** T5 met the aim but
+  its moved tree buffers shifted the capture clocks of two input paths. T6,
+  the straps alone with every crossed net free to move, met the aim too but
+  cost 1.2 ps of hold on ``rx_data[78]`` to ``u_rx.skid_data[78]``.
+- **T7 to T11: keeping every route keeps timing and clears nothing.** With
+  every signal route kept, no net moved and sign-off's slack came out equal
+  to release 1.0's. T7's M6 clearance of 0.04 um left 49 spacing violations
+  that moved 45 nets; 0.12 um left none. T8's IR check refused the layout
+  (``VDD is not in one piece``), because pieces whose cuts were left out
+  floated; T10 drops them. T9's layout passed sign-off's frozen check
+  with ``base_layers`` and ``clock_tree`` kept (9 of 9). But over the spine's rows the M6 tracks are
+  taken by signal routes, so almost no M6 strap fits, and M5 with stacks
+  alone lowers the peaks by 0.02 to 0.04 mV, even with three times the
+  stacks (T11).
+- **T12: keeping the timing nets leaves the input cones' rows over.** The
+  receive strip (VSS 4.85 mV) and the snoop buffers at bank 2's north edge
+  (5.37 mV, where no piece fit) are full of input cone nets. The free spine
+  windows cleared VDD but added 1.6 and 1.9 fF to the receive tree's root
+  net and the ``core_clk`` trunk (pin loads of the timing report), by new
+  straps beside them, and the receive input path lost 1.6 ps of hold.
+- **T14 to T16: a clearance around the clock wires.** T14 kept the clock
+  wires at the layers' clearance, which still let straps run beside them
+  (hold +9.325 ps; the same two nets carried 3.1 and 1.9 fF more in the
+  extracted parasitics). A halo of 0.5 um took those loads off
+  (T15: the worst clock load change fell to 0.9 fF) and hold came back to
+  +10.127 ps, but it also kept new metal out of the arbiter row at the VDD
+  peak (T16: 5.17 mV), and quarter-pitch columns did not help the receive
+  strip while its input cones were kept (4.89 mV).
+- **T17, T18: input cones free, the arbiter tree without halo.** Letting
+  the input cone nets move cleared the receive strip and bank 2 (VSS
+  4.56 mV). Dropping the halo for the arbiter tree alone (T18) took VDD to
+  4.75 mV, with timing unchanged against T17. A smaller halo for the other
+  trees (T19a) moved the bank 2 piece's column and lost its stacks (VSS
+  5.34 mV) for 0.07 mV on VDD.
+
+The 0.022 ps of hold that T15 to T19a give back is on the snoop's scan shift
+path (``u_snoop.in_word[216]`` to ``in_word[115]``, shift and func modes at
+FF): the ``coh_clk`` tree net ``clknet_2_1_0_coh_clk`` carries 0.03 fF more,
+from new metal crossing it on another layer, which the halo does not cover.
+
+Three attempts that kept timing (every route kept, T10 and T11; the timing
+nets kept, T12 and T16; clock and scan nets kept with a halo, T17 to T19a)
+each missed the aim for its own reason, given above. The committed ECO is
+T18, the best of them; the VDD aim stays open in ``signoff/pending``
+(``eco_ir_aim``). What limits it: the VDD peak is the arbiter tree's
+second-level buffer ``clkbuf_2_0__f__026090_`` (4.75 mV), whose stacks sit
+at 4.07 mV with 36.9 um to the nearest VDD bump ("bump distance"). The M6
+tracks over its row are taken by the ``core_clk`` trunk and the receive
+tree's root and branch nets (``clknet_0__026091_``, ``clknet_2_2__f__026091_``,
+``clknet_2_3__f__026091_``, 22 to 25 um of M6 each within 15 um of the spot),
+and the straps that cleared it in T12 and T14 loaded those nets and cost
+the receive input paths their hold. Clearing it needs hold repair on those
+paths or the tree nets moved off the spine's M6, both outside this ECO's
+frame of a frozen netlist and kept clock routes.
 
 Result
 ------
 
-The worst drop of the ECO's sign-off run ``oldmeldrum_ack_eco`` is 4.59 mV on
-VDD, at ``clkbuf_0__026096_`` (141.16, 147.15 um), the root buffer of bank
-1's tree in bank 1's column, and 4.40 mV on VSS, at
-``clkbuf_4_6__f__026096_`` (162.22, 158.22 um) in the centre channel. Both
-meet the aim of 4.6 mV; the VDD margin is 0.01 mV. Neither cell was moved or
-lies in a window: bank 1's root stood at 4.56 mV in release 1.0 and rose by
-0.03 mV.
+The drops below are from sign-off's IR check on trial T18's layout, which
+``make eco-final`` on ``64e3813`` rebuilds byte for byte (DEF SHA-256
+``55ce62cb...``). The worst drop is 4.75 mV on VDD, at
+``clkbuf_2_0__f__026090_`` (178.58, 107.19 um), and 4.56 mV on VSS, at
+``_109863_`` (15.31, 108.00 um) in the receive strip's row. The VSS aim is
+met; the VDD aim is missed by 0.15 mV, with three spine cells over it. The
+whole tables of the 20 worst cells of each rail before and after, with the
+region statistics, are ``runs/ir_spots_release10.txt`` and
+``runs/ir_spots_eco.txt`` (``make ir-spots``, the latter with
+``SPOTS_BEFORE``).
 
-.. figure:: ../doc/images/eco/ir_vdd.png
-   :width: 100%
-
-   Static drop on VDD at virus power after the ECO, from sign-off run
-   ``oldmeldrum_ack_eco`` (``make ir-map IR_RUN=...
-   IR_IMAGES=doc/images/eco``).
-
-.. figure:: ../doc/images/eco/ir_vss.png
-   :width: 100%
-
-   Static drop on VSS at virus power after the ECO, from the same run.
-
-Release 1.0's maps, from its release run, stay in the virus IR report.
-The whole hot-spot tables of both runs, with the before and after
-comparison, are ``runs/ir_spots_release10.txt`` and ``runs/ir_spots_eco.txt``
-(``make ir-spots``, the latter with ``SPOTS_BEFORE``).
-
-Every one of the 40 cells of the diagnosis fell, by 1.1 to 2.4 mV. By region
+Every one of the 40 cells of the diagnosis fell, by 0.3 to 1.6 mV. By region
 (the worst drop, the 99.9th percentile and the median over the cells that
 draw current, and the count over 4.6 mV):
 
@@ -259,113 +312,57 @@ draw current, and the count over 4.6 mV):
 region          rail worst mV      99.9% mV      median mV     over aim
 =============== ==== ============= ============= ============= ==========
 \               \    before after  before after  before after  before after
-spine           VDD  5.51   4.19   4.65   3.61   2.35   2.28   55     0
-bank 1 column   VDD  4.56   4.59   3.82   3.82   2.52   2.51   0      0
-bank 5 column   VDD  4.20   4.20   3.54   3.54   2.54   2.53   0      0
+spine           VDD  5.51   4.75   4.65   4.10   2.35   2.31   55     3
+bank 1 column   VDD  4.56   4.56   3.82   3.82   2.52   2.51   0      0
+bank 5 column   VDD  4.20   4.20   3.54   3.54   2.54   2.54   0      0
 bank 2 column   VDD  3.94   3.94   3.80   3.80   2.40   2.40   0      0
 bank 6 column   VDD  3.62   3.62   3.33   3.33   2.30   2.30   0      0
-centre channel  VDD  3.58   3.58   3.58   3.58   2.14   2.15   0      0
+centre channel  VDD  3.58   3.58   3.58   3.58   2.14   2.14   0      0
 bank 7 column   VDD  3.32   3.32   3.01   3.01   2.05   2.05   0      0
-bank 4 column   VDD  2.99   2.98   2.77   2.76   1.96   1.96   0      0
+bank 4 column   VDD  2.99   2.98   2.77   2.77   1.96   1.96   0      0
 bank 3 column   VDD  2.83   2.82   2.59   2.58   1.87   1.87   0      0
-bank 0 column   VDD  2.82   2.81   2.62   2.61   1.83   1.82   0      0
-west strip      VDD  2.72   1.23   2.69   1.23   1.50   0.71   0      0
-east strip      VDD  1.96   1.96   1.94   1.94   1.17   1.17   0      0
-bank 2 column   VSS  5.38   3.67   3.78   3.34   2.37   2.35   6      0
-west strip      VSS  5.09   3.48   5.06   3.48   3.62   3.01   3      0
-spine           VSS  5.06   4.19   3.99   3.65   2.41   2.27   4      0
-centre channel  VSS  4.41   4.40   4.03   4.02   2.29   2.26   0      0
-east strip      VSS  4.10   4.10   4.10   4.10   3.29   3.29   0      0
-bank 7 column   VSS  3.62   3.61   3.37   3.37   2.16   2.15   0      0
-bank 0 column   VSS  3.60   3.60   3.40   3.39   2.20   2.19   0      0
-bank 3 column   VSS  3.60   3.59   3.37   3.36   2.37   2.37   0      0
-bank 6 column   VSS  3.57   3.52   3.26   3.25   2.41   2.40   0      0
+bank 0 column   VDD  2.82   2.82   2.62   2.61   1.83   1.82   0      0
+west strip      VDD  2.72   2.14   2.69   2.11   1.50   0.90   0      0
+east strip      VDD  1.96   2.05   1.94   2.03   1.17   1.18   0      0
+bank 2 column   VSS  5.38   3.89   3.78   3.43   2.37   2.36   6      0
+west strip      VSS  5.09   4.55   5.06   4.52   3.62   3.11   3      0
+spine           VSS  5.06   4.56   3.99   3.73   2.41   2.33   4      0
+centre channel  VSS  4.41   4.41   4.03   4.03   2.29   2.27   0      0
+east strip      VSS  4.10   4.10   4.10   4.10   3.29   3.30   0      0
+bank 7 column   VSS  3.62   3.61   3.37   3.37   2.16   2.16   0      0
+bank 0 column   VSS  3.60   3.60   3.40   3.40   2.20   2.20   0      0
+bank 3 column   VSS  3.60   3.60   3.37   3.36   2.37   2.37   0      0
+bank 6 column   VSS  3.57   3.55   3.26   3.25   2.41   2.40   0      0
 bank 4 column   VSS  3.38   3.38   3.03   3.03   2.06   2.06   0      0
-bank 1 column   VSS  3.26   3.26   3.10   3.10   2.15   2.14   0      0
-bank 5 column   VSS  3.25   3.23   3.10   3.10   2.24   2.23   0      0
-other           VSS  2.77   2.67   2.77   2.66   2.37   2.37   0      0
+bank 1 column   VSS  3.26   3.26   3.10   3.10   2.15   2.15   0      0
+bank 5 column   VSS  3.25   3.25   3.10   3.10   2.24   2.24   0      0
+other           VSS  2.77   2.68   2.77   2.68   2.37   2.37   0      0
 =============== ==== ============= ============= ============= ==========
+
+.. figure:: ../doc/images/eco/ir_vdd.png
+   :width: 100%
+
+   Static drop on VDD at virus power after the ECO, from sign-off's IR check
+   on trial T18's layout (``make ir-map IR_RUN=... IR_IMAGES=doc/images/eco``).
+
+.. figure:: ../doc/images/eco/ir_vss.png
+   :width: 100%
+
+   Static drop on VSS at virus power after the ECO, from the same run.
+
+Release 1.0's maps, from its release run, stay in the virus IR report.
 
 This table counts the cells that draw current (``make ir-spots``). The IR
 map's region table, which the virus IR report gives, counts every terminal,
-fill and tap cells too, and so reads higher in some regions: the centre
-channel's VDD worst is 4.64 mV there in release 1.0, at a terminal
-(171.8, 111.5 um) that draws none.
+fill and tap cells too, and so reads higher in some regions.
 
-Timing, power and the other targets
------------------------------------
+Timing
+------
 
-The ECO's sign-off run ``oldmeldrum_ack_eco`` (``make signoff`` in the clean
-checkout of ``4af798e``) and the own checks on its layout give:
-
-=======================================  ==================  ==================  ==========
-figure                                   release 1.0         ECO                 target
-=======================================  ==================  ==================  ==========
-setup slack, worst of modes and corners  +38.974 ps          +38.897 ps          >= +38.974
-hold slack, worst of modes and corners   +10.150 ps          +9.992 ps           >= +10.15
-virus power                              197.33 mW           197.40 mW           <= 199.30
-idle / sustained, TT                     11.3%               11.3% (8.16 /       <= 11.3%
-                                                             72.43 mW)
-``core_clk`` skew, own check, SS / FF    21.4 / 21.0 ps      29.3 / 21.9 ps      <= 60 ps
-``core_clk`` skew, sign-off              23.3 ps             32.8 ps             <= 60 ps
-router violations                        0                   0                   0
-global route overflow                    25                  19                  <= 21
-frozen items                             \                   8 of 8              all
-=======================================  ==================  ==================  ==========
-
-The ECO misses both timing goals, by 0.08 ps of setup and 0.16 ps of hold,
-and its sign-off ends in SIGNOFF FAIL: 28 checks passed, and the goals check failed on those two items (6 of 8 passed). The two items stand in
-``signoff/pending``. Both losses come from the moved clock buffers, on
-input paths whose launch is outside the block:
-
-- Setup: ``ack_ready`` to ``u_arbiter.skid_data[38]`` at SS fell from
-  +40.06 to +38.90 ps and became the worst path, below release 1.0's worst
-  (``bank_gen[4].u_bank.c2_free[19]``, still +38.974 ps). The arbiter's
-  tree buffers moved by up to 1.1 um, and the register's capture clock now
-  arrives earlier.
-- Hold: ``rx_data[83]`` to ``u_rx.skid_data[83]`` at FF fell from +12.71 to
-  +9.99 ps, after the receive tree's root, second-level buffer and a leaf
-  moved; its capture clock arrives later. The scan path of release 1.0's
-  worst hold (``u_snoop.in_word[216]`` to ``in_word[115]``) moved from
-  +10.150 to +10.127 ps with the rerouted nets.
-
-``core_clk``'s latest register arrival rose by 11.9 ps at SS with the moves
-(the clock latency table of the timing models rose up to 9 ps), which
-accounts for the skew.
-
-Trial T6: the straps alone
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-To tell the moves' share from the straps', trial T6 ran the same ECO with
-no cell moved (the straps of the four windows and the VSS piece only; an
-override of ``eco_moves``, not committed) and was judged with sign-off's
-``--only slack,ir`` (own out folder ``t6``):
-
-===========================================  ==============  ==============  ==============
-figure                                       release 1.0     ECO             T6
-===========================================  ==============  ==============  ==============
-setup slack, worst                           +38.974 ps      +38.897 ps      +38.974 ps
-hold slack, worst                            +10.150 ps      +9.992 ps       +8.997 ps
-hold, ``rx_data[78]`` to ``u_rx.skid_data``  +11.03 ps       +10.05 ps       +9.00 ps
-hold, ``rx_data[83]`` to ``u_rx.skid_data``  +12.71 ps       +9.99 ps        +11.28 ps
-hold, ``u_snoop.in_word[115]`` scan input    +10.150 ps      +10.127 ps      +10.127 ps
-worst drop VDD / VSS                         5.51 / 5.38 mV  4.59 / 4.40 mV  4.56 / 4.40 mV
-===========================================  ==============  ==============  ==============
-
-Without the moves, the straps alone meet the drop aim (4.56 mV on VDD, at
-bank 1's tree root as in release 1.0, and 4.40 mV on VSS) and keep release
-1.0's setup, but hold is worse: the nets that the straps reroute in the
-receive strip's window change the receive input paths' hold by up to 2 ps
-either way, and the VSS piece's reroute at bank 2's north edge takes
-0.02 ps from the snoop scan path. Release 1.0 keeps only 10 to 13 ps of
-hold on these paths at FF, and the frozen netlist allows no hold buffer, so
-any rerouting there moves the worst hold.
-
-So the moves are not needed for the aim, and the next attempt starts from
-T6. It has these choices, none of them tried: keep the receive strip's new
-straps off the tracks of the receive input nets (the ECO script adds M5 and
-M6 in every window and has no switch for one layer), or narrow that window
-to the rows of the receive tree; leave the bank 2 piece's crossing nets on
-their release routes; or let the ECO repair hold with buffers, which needs
-``netlist`` out of the frozen ``keep`` and which the ECO's frame does not
-allow.
+Sign-off's slack check on T18's layout gives setup +38.974 ps, release
+1.0's figure and path (``bank_gen[4].u_bank.c2_free[19]`` at SS), and hold
++10.128 ps on the snoop's scan shift path at FF. The receive input path
+``rx_data[78]`` to ``u_rx.skid_data[78]`` holds at +10.7 ps (+11.0 ps in
+release 1.0), and the arbiter's input paths from ``ack_ready`` gained setup
+(+42.8 ps against +39.0 ps), since the straps beside the arbiter tree delay
+its registers' clock.

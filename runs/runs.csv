@@ -38,3 +38,13 @@ eco,ir_T5,4af798e,0.032,0.000,0.029,19,0,,,"IR ECO as committed (T4 and the move
 eco,ir_T6,4af798e,0.039,0.000,0.009,,0,,,"IR ECO trial: the committed straps and VSS piece with no cell moved (uncommitted override of eco_moves), routed; signoff --only slack,ir (t6): setup +38.974 ps, hold +8.997 ps on rx_data[78], VDD 4.56 / VSS 4.40 mV; not kept"
 signoff,release_rebuild,4af798e,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a clean checkout of 4af798e, release 1.0's layout rebuilt with the same checksums: SIGNOFF PASS, lock compared, figures as release 1.0; own checks 10 of 10"
 signoff,eco,4af798e,0.039,0.000,0.010,19,0,17371,92583,"same run, the IR ECO's layout: SIGNOFF FAIL on goals alone (setup 0.038897 < 0.038974, hold 0.009992 < 0.01015), 28 checks passed; IR 4.59 / 4.40 mV, 197.40 mW, clock skew 32.8 ps; own checks 11 of 11; not signed off"
+eco,ir_T8,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: straps kept clear of every signal route (M6 clearance 0.12 um), no cell moved; 0 nets rerouted; signoff --only slack,ir: setup +38.974, hold +10.150 ps; ir refused (VDD is not in one piece: pieces whose cuts were left out); not kept"
+eco,ir_T10,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T8 with M5 columns searched and pieces joined by cuts; 0 nets rerouted; signoff --only grid,ir and --only slack: grid 7 of 7, setup +38.974, hold +10.150 ps, VDD 5.49 / VSS 5.38 mV; not kept"
+eco,ir_T11,working tree,,,,,0,,,"IR ECO trial: T10 with M5 columns at a quarter of the pitch; 0 nets rerouted; signoff --only grid,ir: VDD 5.47 / VSS 5.38 mV; not kept"
+eco,ir_T12,working tree,0.039,0.000,0.009,,0,,,"IR ECO trial: spine windows free, receive strip and VSS piece keep the timing nets; 2,154 nets rerouted; signoff --only slack,ir: setup +38.974, hold +9.371 ps on rx_data[78], VDD 4.56 / VSS 5.37 mV; not kept"
+eco,ir_T14,working tree,0.039,0.000,0.009,,0,,,"IR ECO trial: spine windows and piece keep clock and scan data nets, receive strip the timing nets; signoff --only slack,ir: setup +38.974, hold +9.325 ps on rx_data[78], VDD 4.56 / VSS 4.87 mV; not kept"
+eco,ir_T15,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T14 with a 0.5 um halo around clock wires; signoff --only slack: setup +38.974, hold +10.127 ps on the snoop scan shift path; ir not run; not kept"
+eco,ir_T16,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T15 with quarter-pitch columns in the receive strip; signoff --only slack,ir,frozen: frozen 9 of 9, setup +38.974, hold +10.127 ps, VDD 5.17 / VSS 5.36 mV; not kept"
+eco,ir_T17,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: every window keeps clock and scan data nets, halo on M4 to M7; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 5.12 / VSS 4.56 mV; not kept"
+eco,ir_T18,64e3813,0.039,0.000,0.010,19,0,,,"IR ECO as committed: T17 without the halo around the arbiter tree; 1,361 nets rerouted, 0 router violations; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 4.75 / VSS 4.56 mV; make eco-own 10 of 11 (eco-ir-aim fails on VDD)"
+eco,ir_T19a,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T18 with a halo of 0.25 um; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 4.68 / VSS 5.34 mV; not kept"

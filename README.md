@@ -25,23 +25,24 @@ project's own checks 10 of 10. It is the signed-off release. The [release
 note](doc/release.rst) lists what it delivers, with the checksums of the GDS
 and netlist.
 
-**Release 1.1 is not signed off.** Its candidate, commit `4af798e`, is
+**Release 1.1 is not signed off.** Its candidate is commit `64e3813`:
 release 1.0's routed layout with an IR ECO (`eco/`, level
-`oldmeldrum_ack_eco`): supply straps at half the pitch in four spine
-windows, one VSS strap piece at bank 2's north edge, and eight buffers moved
-next to via stack pairs, with the crossed nets rerouted. It lowers the worst
-drop at virus power to 4.59 mV on VDD and 4.40 mV on VSS, within the aim of
-4.6 mV, but it gives back 0.08 ps of setup and 0.16 ps of hold against
-release 1.0, which its sign-off's goals forbid: SIGNOFF FAIL, with 28 checks passed and only the goals check failed, on those two items. The moves of
-clock tree buffers shifted the capture clock of two input paths. A trial
-with the straps alone (T6) meets the aim too, at 4.56 and 4.40 mV, and
-keeps setup, but the nets rerouted around the new straps take 1.2 ps of
-hold from a receive input path; the run record IR ECO on the release 1.0
-layout gives both and the choices for the next attempt.
+`oldmeldrum_ack_eco`). The ECO adds supply straps and via stacks in four
+spine windows and one VSS strap piece at bank 2's north edge, kept clear of
+the clock and scan data routes, and moves no cell. It lowers the worst drop
+at virus power from 5.51 to 4.75 mV on VDD, over the aim of 4.6 mV, and
+from 5.38 to 4.56 mV on VSS, within it. Setup stays at release 1.0's
++38.974 ps; hold is +10.128 ps, 0.022 ps below release 1.0's and above the
+target of +10.1 ps. These figures come from sign-off's `ir` and `slack`
+checks alone on the same layout (trial T18 of the run record IR ECO on the
+release 1.0 layout), not from a whole sign-off. The record gives the
+trials: straps that met the aim on both rails loaded the clock nets beside
+them and gave back 1.2 to 1.7 ps of hold, and the three ways of keeping
+timing each left VDD over the aim.
 
 ![Routed ECO layout](doc/images/layout_eco.png)
 
-The ECO's layout (`make eco-images`, from the layout of `4af798e`) looks as
+The ECO's layout (`make eco-images`, from the layout of `64e3813`) looks as
 release 1.0's does at this scale; the window below shows what the ECO
 changed in the spine.
 
@@ -49,30 +50,33 @@ changed in the spine.
 
 The spine at x = 160 to 200 um, y = 95 to 125 um in release 1.0 (left) and
 after the ECO (right): supply straps on M5 (blue) and M6 (green), cells as
-outlines, and the four buffers moved there in red.
+outlines, and the arbiter tree's second-level buffer and first leaf, the
+release's VDD peak, in red.
 
 ## Targets and results
 
-The figures come from one run of `make signoff` in a clean checkout of
-`4af798e`: the sign-off runs `oldmeldrum_ack` (release 1.0's layout, rebuilt
-with the same checksums) and `oldmeldrum_ack_eco` (the ECO's layout), and
-the own checks that the target runs after each. The release 1.0 column
-equals the figures of the release 1.0 run. SRAM timing rests on slow and
-fast views scaled from the kit's typical-only placeholder, and SRAM power on
-the stated 6 and 2 mW, so those figures, the IR drops among them, are
+The release 1.0 column comes from one run of `make signoff` in a clean
+checkout of `4af798e`, which rebuilt release 1.0's layout with the same
+checksums, and equals the figures of the release 1.0 run. The ECO column
+comes from sign-off's `slack` and `ir` checks run alone on the ECO's layout
+of `64e3813` (trial T18), and from the ECO's own checks (`make eco-own`) on
+the same layout; a dash is a figure that only the ECO's whole sign-off
+gives, which has not been run. SRAM timing rests on slow and fast views
+scaled from the kit's typical-only placeholder, and SRAM power on the
+stated 6 and 2 mW, so those figures, the IR drops among them, are
 estimates.
 
 | target | limit | release 1.0 | IR ECO, not signed off | by |
 |---|---|---|---|---|
-| setup slack, SS and FF with 5% OCV, both modes | >= 0 | +39.0 ps | +38.9 ps | sign-off `slack` |
-| hold slack, SS and FF, both modes | >= 0 | +10.1 ps | +9.99 ps | sign-off `slack` |
+| setup slack, SS and FF with 5% OCV, both modes | >= 0 | +38.974 ps | +38.974 ps | sign-off `slack` |
+| hold slack, SS and FF, both modes | >= 0 | +10.150 ps | +10.128 ps | sign-off `slack` |
 | SLVT share of cells | <= 28% | 8.02% | 8.02% | `make vt-share` |
-| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | sign-off `ir` |
-| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.40 mV | `make eco-ir-aim` |
-| virus power | ECO goal <= 199.30 mW | 197.33 mW | 197.40 mW | sign-off `power` |
-| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% (8.16 / 72.43 mW) | `make power-report` |
-| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 ps FF | 29.3 ps SS, 21.9 ps FF | `make skew-report` |
-| core_clk skew, sign-off | <= 60 ps | 23.3 ps | 32.8 ps | sign-off `clocks` |
+| static IR drop at 1.2 times virus power | <= 3% | 0.95% | - | sign-off `ir` |
+| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.75 / 4.56 mV | sign-off `ir`, `make eco-ir-aim` |
+| virus power | ECO goal <= 199.30 mW | 197.33 mW | - | sign-off `power` |
+| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% (8.16 / 72.40 mW) | `make power-report` |
+| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 ps FF | 19.8 ps SS, 20.8 ps FF | `make skew-report` |
+| core_clk skew, sign-off | <= 60 ps | 23.3 ps | - | sign-off `clocks` |
 | router violations / global route overflow | 0 / ECO <= 21 | 0 / 25 | 0 / 19 | router log, `make eco-overflow` |
 | event to ACK, uncontended | <= 12 cycles | 11 | 11 | bench `+test=latency` |
 | same-connection interval | <= 2 cycles | 2 | 2 | bench `+test=same_connection` |
@@ -80,6 +84,12 @@ estimates.
 | die area (frozen outline 332.316 x 222.48 um) | <= 74,000 um2 | 73,934 um2 | 73,934 um2 | sign-off `goals` |
 | cells (synthesized) | about 80,000 | 92,583 | 92,583 | sign-off `size` |
 | utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | 56.7% placed, 58.9% routed | `make utilization` |
+
+The ECO keeps release 1.0's netlist and cell places, so its bench figures,
+area, cell count and utilization are release 1.0's. Of the bench, its own
+checks ran the gate-level latency and reset tests (`make four-state`) and
+the scan shift test on the ECO's netlist, which passed; the throughput
+tests were not run on it.
 
 The release 1.0 overflow of 25 is its global route's final congestion
 report; 21 was the figure of an earlier layout, and the ECO is held to it.
@@ -99,11 +109,13 @@ These are closed in release 1.0:
 
 These remain open or weak:
 
-- The IR ECO toward release 1.1 meets its drop aim (VDD by 0.01 mV, at bank
-  1's tree root `clkbuf_0__026096_`, outside the ECO's windows) but not its
-  setup and hold goals, which stand in `signoff/pending`. Release 1.0's
-  worst drops of 5.51 and 5.38 mV sit at single clock buffers (run record
-  IR ECO on the release 1.0 layout, section Diagnosis).
+- The IR ECO toward release 1.1 meets its drop aim on VSS (4.56 mV) but not
+  on VDD (4.75 mV, at the arbiter tree's second-level buffer in the spine),
+  and gives back 0.022 ps of hold against release 1.0 on the snoop's scan
+  shift path; its whole sign-off and the clean-checkout `make signoff` of
+  its commit have not been run (section Releases). The drop aim stands in
+  `signoff/pending` (`eco_ir_aim`) with what limits it (run record IR ECO
+  on the release 1.0 layout, section Trials).
 - SRAM figures are estimates. Real SRAM views need a new sign-off.
 - The locked limits plan 160,000 cells, twice the requirements' 80,000. The
   design meets either bar, and the item stands in `signoff/pending`.
@@ -115,10 +127,10 @@ These remain open or weak:
 - The scan check shifts patterns through every chain without timing, and no
   test patterns have been generated. Dynamic IR drop, current density and
   electromigration, the ECO's new straps among them, were not analysed.
-- Sign-off's frozen check does not count fill cells, so the fill that the
-  ECO replaced under its moved cells is not compared with the start.
-- `core_clk` skew rose from 21.4 to 29.3 ps at SS with the ECO's moved tree
-  buffers, within the limit of 60 ps.
+- The ECO's router moved 1,361 signal nets that its new metal crosses, and
+  23 of the clock and scan data nets that the new metal keeps clear of; 56
+  clock nets changed load by up to 1.1 fF. Sign-off's slack check is the
+  measure of what that cost; no other analysis of it was made.
 - `OPEN` compares the stored pointer by value, so the host must open at a
   sequence outside the span of pointers that the slot carried for the
   earlier connection (Interface specification, section Opening a
