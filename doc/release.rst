@@ -86,9 +86,11 @@ routes, and moves no cell. Sign-off's ``ir`` and ``slack`` checks alone on
 its layout give a worst static drop at virus power of 4.75 mV on VDD (from
 5.51 mV), over the aim of 4.6 mV, and 4.56 mV on VSS (from 5.38 mV), within
 it; setup +38.974 ps, release 1.0's figure, and hold +10.128 ps, 0.022 ps
-below release 1.0's and above the target of +10.1 ps. The ECO's whole
-sign-off and a clean-checkout ``make signoff`` of its commit have not been
-run, so no release 1.1 is delivered and release 1.0 above stays the
+below release 1.0's and above the target of +10.1 ps. ``make eco-signoff``
+in a clean clone of ``64e3813`` gave SIGNOFF PASS for the ECO's level (29
+checks, virus power 197.37 mW), and its own checks failed only the VDD aim.
+A clean-checkout ``make signoff`` of both layouts has not been run, so no
+release 1.1 is delivered and release 1.0 above stays the
 release. The run record IR ECO on the release 1.0 layout gives the
 diagnosis, the trials and what limits the VDD drop, which stands in the
 pending list.

@@ -37,11 +37,11 @@ oldmeldrum_ack_eco,core_area_um2,72740
 oldmeldrum_ack_eco,die_area_um2,73933.7
 oldmeldrum_ack_eco,excepted_endpoints,1112
 oldmeldrum_ack_eco,exceptions,14
-oldmeldrum_ack_eco,hold_slack_ns,0.009992
+oldmeldrum_ack_eco,hold_slack_ns,0.010128
 oldmeldrum_ack_eco,max_delays_ns,0.8
 oldmeldrum_ack_eco,period_ns,0.8
-oldmeldrum_ack_eco,power_mw,197.401
-oldmeldrum_ack_eco,setup_slack_ns,0.038897
+oldmeldrum_ack_eco,power_mw,197.371
+oldmeldrum_ack_eco,setup_slack_ns,0.038974
 oldmeldrum_ack_eco,synth_cells,92583
 oldmeldrum_ack_eco,timed_endpoints,100493
-oldmeldrum_ack_eco,wire_length_um,999795
+oldmeldrum_ack_eco,wire_length_um,999510

@@ -33,9 +33,11 @@ the clock and scan data routes, and moves no cell. It lowers the worst drop
 at virus power from 5.51 to 4.75 mV on VDD, over the aim of 4.6 mV, and
 from 5.38 to 4.56 mV on VSS, within it. Setup stays at release 1.0's
 +38.974 ps; hold is +10.128 ps, 0.022 ps below release 1.0's and above the
-target of +10.1 ps. These figures come from sign-off's `ir` and `slack`
-checks alone on the same layout (trial T18 of the run record IR ECO on the
-release 1.0 layout), not from a whole sign-off. The record gives the
+target of +10.1 ps. `make eco-signoff` in a clean clone of `64e3813` gave
+**SIGNOFF PASS** for level `oldmeldrum_ack_eco` (29 checks, goals 8 of 8,
+virus power 197.37 mW), with these figures; its own checks fail only the
+VDD aim (`make eco-ir-aim`). The clean-checkout `make signoff` of both
+layouts together was not run, so release 1.1 is not declared. The record gives the
 trials: straps that met the aim on both rails loaded the clock nets beside
 them and gave back 1.2 to 1.7 ps of hold, and the three ways of keeping
 timing each left VDD over the aim.
@@ -60,8 +62,9 @@ checkout of `4af798e`, which rebuilt release 1.0's layout with the same
 checksums, and equals the figures of the release 1.0 run. The ECO column
 comes from sign-off's `slack` and `ir` checks run alone on the ECO's layout
 of `64e3813` (trial T18), and from the ECO's own checks (`make eco-own`) on
-the same layout; a dash is a figure that only the ECO's whole sign-off
-gives, which has not been run. SRAM timing rests on slow and fast views
+the same layout; the ECO's whole sign-off (`make eco-signoff` in a clean clone of
+`64e3813`) then passed with the same setup, hold and drops, and 197.37 mW
+of virus power; a dash is a figure not copied from it here. SRAM timing rests on slow and fast views
 scaled from the kit's typical-only placeholder, and SRAM power on the
 stated 6 and 2 mW, so those figures, the IR drops among them, are
 estimates.
@@ -112,8 +115,8 @@ These remain open or weak:
 - The IR ECO toward release 1.1 meets its drop aim on VSS (4.56 mV) but not
   on VDD (4.75 mV, at the arbiter tree's second-level buffer in the spine),
   and gives back 0.022 ps of hold against release 1.0 on the snoop's scan
-  shift path; its whole sign-off and the clean-checkout `make signoff` of
-  its commit have not been run (section Releases). The drop aim stands in
+  shift path; its own sign-off passed, but the clean-checkout
+  `make signoff` of its commit has not been run (section Releases). The drop aim stands in
   `signoff/pending` (`eco_ir_aim`) with what limits it (run record IR ECO
   on the release 1.0 layout, section Trials).
 - SRAM figures are estimates. Real SRAM views need a new sign-off.
