@@ -34,8 +34,8 @@ Placing an instance on the bump grid
 ------------------------------------
 
 The chip's bumps form a 50 um grid, and each instance must land with every
-one of its bumps on a chip bump of the same rail. We write the first bump's
-offset from the block origin as (x0, y0) and the chip's bump (I, J) as the
+one of its bumps on a chip bump of the same rail. Below, the first bump's
+offset from the block origin is (x0, y0), and the chip's bump (I, J) is the
 grid point (X + 50 I, Y + 50 J), VDD where I + J is even.
 
 - In R0 the instance origin is the chip bump point (X + 50 I, Y + 50 J)

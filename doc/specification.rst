@@ -9,7 +9,7 @@ the connection's context from SRAM, recomputes the receive window, decides
 whether an ACK is owed, writes the context back and sends any ACK to the
 transmit header builder. The chip carries two instances, one per port.
 
-We build the block flat in ASAP7 as the level ``oldmeldrum_ack``, with
+The block is built flat in ASAP7 as the level ``oldmeldrum_ack``, with
 ``core_clk`` at 1.25 GHz and 24 SRAM macros. The ports, registers and update
 rules are given in the Interface specification and are not repeated here.
 
@@ -155,7 +155,7 @@ Queues and issue
      - reason
    * - receive
      - 8
-     - With uniform random connections our queue model estimates that 8
+     - With uniform random connections a queue model estimates that 8
        entries carry the sustained load in full, while 2 entries lose 4.5%
        of it. ``rx_ingress`` starts each bank's credit counter at 8.
    * - snoop
@@ -227,7 +227,7 @@ depend on never meet one.
 Latency and throughput
 ----------------------
 
-We count from the cycle in which ``rx_valid`` and ``rx_ready`` are both high
+Latency counts from the cycle in which ``rx_valid`` and ``rx_ready`` are both high
 (cycle 0) to the first cycle of ``ack_valid`` with the ACK. An event is
 uncontended when nothing else is queued or in flight in its bank and the ACK
 path is empty. Timer events count as contention.
@@ -279,7 +279,7 @@ Sizing
 ------
 
 ``BANKS`` is a power of two, so the low connection-ID bits select the bank.
-We planned 8 and accept 4. Our estimate at 8 banks is 85,000 to 95,000
+The plan is 8, and 4 is acceptable. The estimate at 8 banks is 85,000 to 95,000
 cells, with about 2,200 flops per bank (mostly queues and pipeline registers)
 and 8,000 gates. Trial synthesis counts the cells, and ``BANKS`` is set to
 the value whose count is nearer 80,000.
@@ -299,7 +299,7 @@ At 4 banks these change.
   ``TICK_LEN`` / 2 cycles, since each bank has 512 deadline rows.
 - Each bank takes the north and south tiles of one column, with its queues
   in the spine between them. Read data from the far tier then crosses the
-  spine (about 130 um) into R, which we have not timed.
+  spine (about 130 um) into R, which has not been timed.
 - ``ID[7:0]`` reads 4.
 
 Clocks and resets
@@ -363,7 +363,7 @@ distribution stage, so 3 or 4 cycles after the pin falls. The release
 follows the same path. The coherence reset needs the longest pulse, because
 the Gray pointer synchronizers of the FIFO have no reset. They settle at zero
 only if both sides of the FIFO are in reset together while each pointer copy
-crosses. We bound the length in cycles of the slower clock.
+crosses. The length is bounded in cycles of the slower clock.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ the same 8 cycles so that one figure covers both pins.
 Scan
 ----
 
-We use 16 chains. Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on
+The block has 16 chains. Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on
 ``coh_clk``, with about 1,300 flops each (estimate). The flow swaps the flops
 for ``SDFHx*`` after the floorplan and stitches each chain by location after
 global placement, so the chains follow the placement rather than the
@@ -460,7 +460,7 @@ macros.
    * - core at 57%
      - 68,540 um²
 
-A 3:2 core of that area is 320.6 x 213.8 um, which we round to
+A 3:2 core of that area is 320.6 x 213.8 um, rounded to
 320 x 214 um (68,480 um²). The outline becomes a goal at RTL freeze, from
 the measured cell area.
 
@@ -568,8 +568,8 @@ the first IR estimate showed as its worst drop.
 - M5 straps over each SRAM meet its M4 supply pins.
 - M1 rails feed the cells.
 
-We size the grid by current per bump. The virus vectors keep every bank busy
-in every slot, and for them we estimate the following.
+The grid is sized by current per bump. The virus vectors keep every bank busy
+in every slot, and for them the estimate is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +588,8 @@ in every slot, and for them we estimate the following.
    * - per VDD bump (12)
      - 37 mA
 
-Sign-off adds the stated SRAM figures to each macro's own Liberty power. We
-therefore run power with a generated view of each SRAM that has its internal
+Sign-off adds the stated SRAM figures to each macro's own Liberty power.
+Power is therefore run with a generated view of each SRAM that has its internal
 power removed and its timing unchanged, so that each macro counts at the
 stated figure plus leakage. That brings the load to about 0.30 A, or 25 mA
 per bump (estimate). Until the view works the larger figure stands, and the
@@ -683,17 +683,17 @@ Design targets
      - sign-off slack check
    * - SLVT share of cells
      - at most 28%
-     - our own script on the final netlist
+     - the project's own script on the final netlist
    * - static IR drop per rail at virus power
      - at most 2.5%
      - sign-off ir check on the ``+test=virus`` power
    * - idle standard-cell power against sustained full load, typical
        corner
      - at most 15%
-     - our own script on power from ``+test=idle`` and ``+test=sustained``
+     - the project's own script on power from ``+test=idle`` and ``+test=sustained``
    * - ``core_clk`` skew over register clock pins
      - at most 60 ps
-     - our own script, SRAM clock arrival reported beside it
+     - the project's own script, SRAM clock arrival reported beside it
    * - event to ACK, uncontended
      - at most 12 cycles
      - ``+test=latency``, figure ``ack_latency_cycles``
@@ -709,7 +709,7 @@ Design targets
      - as in this note
      - floorplan check in CI
 
-Our own scripts also run a scan shift through every chain and a four-state
+The project's own scripts also run a scan shift through every chain and a four-state
 simulation in which no control output is unknown after reset. Results are
 kept in runs/.
 

@@ -156,9 +156,9 @@ After centring, the worst point of each rail is a single clock buffer: a
 tile tree buffer at the spine end of bank 5's column for VDD
 (``clkbuf_3_6__f__026093_``) and a leaf buffer in bank 6's column for VSS.
 Bank 5 and bank 6 rose by about 0.9 mV for that reason, while every region
-that was limited by its distance to a bump fell. We tried the changes that
-the requirements name for the remaining spots, each on the same netlist,
-and kept none of them:
+that was limited by its distance to a bump fell. The changes that the
+requirements name for the remaining spots were tried, each on the same
+netlist, and none was kept:
 
 ==========================  ================  ===========  ==========  ========
 trial                       worst VDD / VSS   setup (ECO)  hold (ECO)  overflow

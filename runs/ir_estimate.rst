@@ -1,7 +1,7 @@
 Static IR estimate on the first placed floorplan
 ================================================
 
-We ran ``make ir_estimate`` on the placed design of the synthesized netlist
+``make ir_estimate`` ran on the placed design of the synthesized netlist
 (``BANKS`` = 8, 81,912 cells). The estimate solves the grid of each rail with
 one pad-sized source (20 um square) at the centre of every bump of that rail,
 12 for VDD and 12 for VSS. All figures are estimates, since the SRAM power is
@@ -46,15 +46,15 @@ The worst drop on both rails is at the east 256x128 of the outer tiles (bank
 column. The north edge, 42 um beyond the last bump row, comes next at 1.71%
 on VDD.
 
-How we got there
-----------------
+How the grid got there
+----------------------
 
 The first runs used an earlier netlist of the same RTL (86,217 cells, no
 SLVT). With all of each gated net's power in its clock gate, the eight gates
 in the spine read as point loads of 0.66 mW each on one M1 rail, and the drop
 there was 8.6%. That is an artefact of the unbuilt tree, and spreading the
 power over the loads removed it. The macro grids then had M5 straps only at
-the core's 5.4 um pitch, three pairs over each 256x128. We gave the SRAM grids
+the core's 5.4 um pitch, three pairs over each 256x128. The SRAM grids then got
 their own M5 straps at 2.64 um, which keeps every strap on the SRAM's M4 supply
 pins, and the VSS drop at the east SRAMs fell by 0.2 points.
 

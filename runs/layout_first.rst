@@ -1,9 +1,9 @@
 First full layout
 =================
 
-We took the synthesized netlist of commit ``ef1a71f`` (93,663 cells with
-the 60 ps synthesis reserve, ``BANKS`` = 8) through every layout stage with
-``make final``. Each stage took under two minutes on 8 threads.
+The synthesized netlist of commit ``ef1a71f`` (93,663 cells with
+the 60 ps synthesis reserve, ``BANKS`` = 8) went through every layout stage
+with ``make final``. Each stage took under two minutes on 8 threads.
 
 Placement
 ---------
@@ -18,8 +18,8 @@ arbiter, across the spine::
    -58.22   slack (VIOLATED)
 
 The queue head bit (the ACK kind) fans out into the round-robin select of
-its quad, and the placement had only slew buffers on it. We added setup
-repair to the placement stage, which buffered the fanout and sized 24,813
+its quad, and the placement had only slew buffers on it. Setup repair was
+added to the placement stage, which buffered the fanout and sized 24,813
 cells, and placed timing went to +22.7 ps.
 
 An earlier clock-tree run on the trial netlist had read -156 ps because the
@@ -52,7 +52,7 @@ The builder reported a core_clk tree skew of 22 ps (latency 436 to 458 ps)
 and a coh_clk skew of 15 ps. The root clock gates of the banks get the clock
 about 250 ps before the registers, so their enables have that much less
 time, and the timer's ``report_clock_skew`` shows that as 267 ps of setup
-skew. This is not register skew, which our own skew report measures.
+skew. This is not register skew, which the project's own skew report measures.
 
 Not checked in this run: sign-off's own extraction, the shift mode at the
 fast corner beyond the reports above, and IR drop on the routed grid.

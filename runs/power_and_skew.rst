@@ -1,8 +1,8 @@
 Power, clock skew and utilization of the first layout
 ======================================================
 
-We measured the targets that sign-off does not judge on the first full
-layout: idle against sustained standard-cell power, ``core_clk`` skew with the
+This record measures the targets that sign-off does not judge on the first
+full layout: idle against sustained standard-cell power, ``core_clk`` skew with the
 SRAM clock advance beside it, and utilization. Every figure comes from the
 database of that layout (``build/pnr/final.odb``, ``final.v`` and the SPEF of
 its final stage, from the synthesized netlist of commit ``ef1a71f``), with the
@@ -47,8 +47,8 @@ Idle power is 14.4% of sustained, within the 15% limit by 0.6 points. About
 needs this run again. In the idle window the bank trees still run for the
 sweep reads, and the clock group alone is 42% of the idle figure.
 
-The sustained run prints its rates but not its window. We took the window in
-which the bench's own ``count_window`` is high (10,000 cycles). A scoped
+The sustained run prints its rates but not its window. The window taken is the
+one in which the bench's own ``count_window`` is high (10,000 cycles). A scoped
 activity run over exactly 4,352.8 to 12,352.8 ns shows that signal high for
 all 8,000,000 ps of it, with one transition at the end. The figures above
 were made with ``POWER_WINDOW_sustained="4352.8 12352.8"`` on the make line.

@@ -1,7 +1,7 @@
 Scan shift and four-state runs
 ==============================
 
-We ran our two gate-level checks on the final netlist of the first full
+The project's two gate-level checks ran on the final netlist of the first full
 layout (``build/pnr/final.v``, from the synthesized netlist of commit
 ``ef1a71f``), with the chain list that its placement stage wrote. Cells use
 the kit's Verilog models without specify blocks, so every cell has zero delay.
@@ -74,7 +74,7 @@ run              cycles   what it covers                      result
 ===============  =======  ==================================  ======
 
 The latency run gave ``FIGURE ack_latency_cycles 11``, as on the RTL. A probe
-that we added to one latency run for this record showed all three outputs
+added to one latency run for this record showed all three outputs
 unknown at time 0. ``rx_ready`` and ``ack_valid`` were 0 from the fourth
 ``core_clk`` edge, and ``snp_credit`` from the fourth ``coh_clk`` edge, the
 latest that the specification allows for a reset to take effect. The other eight bench runs also passed on this netlist
@@ -105,7 +105,7 @@ The reset fault leaves the core domain unknown::
 
   BENCH FAIL 3.6 ns: rx_ready or ack_valid unknown
 
-We also gave the generator a chain list in which chain 14 was listed on
+The generator was also given a chain list in which chain 14 was listed on
 ``core_clk``, and the trace rejected all 1,209 of its flops as clocked from
 another port.
 

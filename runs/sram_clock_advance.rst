@@ -5,7 +5,7 @@ The plan hangs the SRAM clock pins early on the ``core_clk`` tree, at least
 30 ps ahead of the registers' mean at FF (about 60 ps at SS), so that the
 SRAMs' 50 ps input hold is met without delay cells. The clock tree stage
 builds them as ordinary sinks, and the advance of the first layout is -6 to
-10 ps. We first tried four ways of building it on the placed database of commit
+10 ps. Four ways of building it were tried first, on the placed database of commit
 ``74e1e39``. Each trial ran the clock tree stage alone from an edit of
 ``flow/cts.tcl`` or of the SRAM Liberty that the stage reads, and none of
 these edits is committed.
@@ -71,7 +71,7 @@ most of them hold buffers, and the worst hold into an SRAM at FF is
 +14.9 ps. The worst setup into an SRAM at SS is +96.5 ps, so the SS budget
 would allow the advance.
 
-We keep the tree as built, and the hold into the SRAMs is met by hold
+The tree stays as built, and the hold into the SRAMs is met by hold
 buffers at every corner. Since hold into the SRAMs closes that way at both
 corners, the advance is no longer a requirement of the block and has left
 the pending list. The SRAM clock arrival is still reported beside the skew

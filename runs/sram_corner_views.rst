@@ -2,8 +2,8 @@ SRAM slow and fast views
 ========================
 
 The two SRAMs (``fakeram_256x128`` and ``fakeram7_256x34``) come with a
-typical Liberty view only, and the block is timed at SS and FF. We build a
-slow and a fast view of each by scaling the typical tables with ratios
+typical Liberty view only, and the block is timed at SS and FF. A slow and
+a fast view of each are built by scaling the typical tables with ratios
 measured on the kit's own cells between its SS, TT and FF libraries.
 ``make sram-corner-views`` writes them into ``build/views`` with
 ``scripts/sram_corner_view.py``, and ``make sram-corner-views-fault`` shows
@@ -18,7 +18,7 @@ still matches the views, whose libraries are named ``<macro>_ss`` and
 Measurement
 -----------
 
-We compared two RVT cells, each from the only release of its group in the
+The comparison takes two RVT cells, each from the only release of its group in the
 kit at all three corners (``INVBUF`` 220122 and ``SEQ`` 220123):
 
 - ``BUFx4_ASAP7_75t_R``, arc A to Y: ``cell_rise``, ``cell_fall``,
@@ -107,7 +107,7 @@ alone would give about 78 ps.
 Figures
 -------
 
-The two macros have the same tables, so their figures are equal. We read them
+The two macros have the same tables, so their figures are equal. They were read
 in the router's timer beside the kit's cell libraries of the same corner,
 with a clock slew of 20 ps and about 5 fF on ``rd_out[0]``, without derates.
 
@@ -144,7 +144,7 @@ views, and the sign-off configuration names them as the SRAMs' ``slow`` and
 Paths before and after
 ----------------------
 
-We timed the SRAM paths of the routed layout of ``664abf8`` with its SPEF
+The SRAM paths were timed on the routed layout of ``664abf8`` with its SPEF
 at SS and FF, first with the typical view at every corner (as that layout
 was built and signed off) and then with the scaled views, and the same on the
 layout of ``50e5fb7``, which was synthesized, placed, routed and repaired with

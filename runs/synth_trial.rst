@@ -1,7 +1,7 @@
 Trial synthesis
 ===============
 
-We synthesized the full RTL at ``BANKS`` = 8 and 4 to settle the bank count.
+The full RTL was synthesized at ``BANKS`` = 8 and 4 to settle the bank count.
 Every run used the ASAP7 slow corner (SS, 0.63 V, 100 C), the functional
 constraints, high effort and 8 threads. Registers keep their names and
 polarity, ``DFFHQx4`` and the fractional sizes are barred, the clock gates of
@@ -25,7 +25,7 @@ BANKS  cells   logic cells  area (um2)  flops   clock gates  SLVT  estimate  STA
 4      45,101  44,984       7,032       12,552  186          6.8%  +3 ps     +4.9 ps
 =====  ======  ===========  ==========  ======  ===========  ====  ========  ========
 
-The sizing rule takes the count nearer 80,000 cells. At 8 banks we are 1,912
+The sizing rule takes the count nearer 80,000 cells. At 8 banks the count is 1,912
 cells away and at 4 banks 34,899, so ``BANKS`` stays 8. That is also well
 inside the 110,000 cells that sign-off fits on this machine. The SLVT share is
 of standard cells, and repair in layout may add up to the limit of 28%.
@@ -44,7 +44,7 @@ RVT and LVT only                         84,001  12,589      0%    -31.1 ps
 =======================================  ======  ==========  ====  ========
 
 Without SLVT the bank's C1 to C2 logic misses by 31 ps even with ideal clocks
-and no wires, so we offer all three thresholds and measure the share. The
+and no wires, so synthesis is offered all three thresholds and the share is measured. The
 inferred gates take 2,931 register bits off the free-running clocks, 2,120 of
 them in the snoop FIFO on ``coh_clk``. Only 183 bits then run ungated, against
 3,114 without them. The gates also replace hold multiplexers, which saves
