@@ -32,10 +32,16 @@ set eco_strap_windows {
 
 # The snoop input buffers fill the top rows of bank 2's column, where the
 # macro halo stops the VSS strap west of them. One VSS piece between the strap
-# pairs takes their current off the edge rail. It may stand up to
-# eco_spot_shift M5 tracks either side of the given column.
+# pairs takes their current off the edge rail. In the spine row at y = 107.2
+# um the arbiter tree's second-level buffer (clkbuf_2_0__f__026090_) and the
+# quad 0 head_data registers beside it lie between VDD stacks 1.2 um and more
+# away, and the rail from them carried 0.6 to 0.7 mV of the buffer's 4.75 mV
+# in trial T18. One VDD piece over the buffer gives that row stacks at the
+# cells (trial T20). A piece may stand up to eco_spot_shift M5 tracks either
+# side of the given column.
 set eco_spot_straps {
   {VSS 191.3 217.3 221.2 scan}
+  {VDD 179.3 104.0 110.5 scan}
 }
 set eco_spot_shift 20
 
