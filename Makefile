@@ -321,6 +321,14 @@ eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.p
 eco-ir-aim:
 	$(IR_MAP) $(ECO_RUN) --table $(BUILD)/ir/eco_hot_spots.txt --aim-mv $(ECO_IR_AIM_MV)
 
+# The ECO's IR maps and the virus IR report of release 1.1, both from the
+# ECO's sign-off run, with release 1.0's region drops as the before column.
+.PHONY: eco-ir-report
+eco-ir-report:
+	$(MAKE) --no-print-directory ir-map IR_RUN=$(ECO_RUN) IR_IMAGES=doc/images/eco
+	$(MAKE) --no-print-directory report-virus-ir SIGNOFF_RUN=$(ECO_RUN) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+		IR_REPORT_IMAGES="doc/images/eco/ir_vdd.png doc/images/eco/ir_vss.png"
+
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
 # map must be drawn from the same run (make ir-map IR_RUN=...), which the IR
@@ -332,6 +340,9 @@ IR_HOT_SPOTS ?= $(BUILD)/ir/hot_spots.txt
 # IR_RUN=<release run> IR_REGIONS_CSV=runs/ir_regions_release10.csv); release
 # 1.0's report took those of run full5 from runs/ir_hot_spots_before.csv.
 IR_BEFORE ?= runs/ir_regions_release10.csv
+IR_BEFORE_WHAT ?= release 1.0's sign-off run, before the IR ECO
+# The maps that the IR report shows; the ECO's are in doc/images/eco.
+IR_REPORT_IMAGES ?= doc/images/ir_vdd.png doc/images/ir_vss.png
 
 .PHONY: reports report-virus-ir report-power report-slvt reports-fault
 
@@ -339,7 +350,7 @@ reports: report-virus-ir report-power report-slvt
 
 report-virus-ir:
 	python3 scripts/report_virus_ir.py $(SIGNOFF_RUN) --config $(SIGNOFF_CONFIG) --hot-spots $(IR_HOT_SPOTS) \
-		--images doc/images/ir_vdd.png doc/images/ir_vss.png --before $(IR_BEFORE) --out doc/virus_ir.rst
+		--images $(IR_REPORT_IMAGES) --before $(IR_BEFORE) --before-what "$(IR_BEFORE_WHAT)" --out doc/virus_ir.rst
 
 report-power:
 	python3 scripts/report_power.py $(SIGNOFF_RUN) --power-dir $(POWER_DIR) --def $(POWER_DEF) \

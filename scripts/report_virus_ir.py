@@ -411,7 +411,7 @@ def document(report, commit, context):
         runs_named = sorted({entry[1] for entry in before.values()})
         text += run.paragraph(
             "The before figures are from " + ", ".join(run.literal(name) for name in runs_named)
-            + ", before the hot-spot work. An empty cell was not measured there.")
+            + f", {context['before_what']}. An empty cell was not measured there.")
     else:
         text += run.paragraph("Drops before the hot-spot work are not given, so the table has the final "
                               "figures alone.")
@@ -495,6 +495,8 @@ def main():
     parser.add_argument("--hot-spots", required=True, help="hot-spot table of the IR map")
     parser.add_argument("--images", nargs=2, required=True, metavar=("VDD_PNG", "VSS_PNG"))
     parser.add_argument("--before", required=True, help="drops at the hot spots before the hot-spot work (CSV)")
+    parser.add_argument("--before-what", default="before the hot-spot work",
+                        help="what the before figures were taken before, as the report words it")
     parser.add_argument("--def", dest="def_file", help="final layout DEF (default: the run's own copy)")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch (um)")
     parser.add_argument("--bump-size", type=float, default=20.0, help="side of a bump pad (um)")
@@ -556,7 +558,8 @@ def main():
                    "period": run.figure(report, "period_core_clk_ns"),
                    "counts": virus_counts(folder / "activity" / "run.log"),
                    "macro_counts": macro_counts, "liberty_mw": liberty_mw, "stated": stated,
-                   "map_worst": map_worst, "regions": regions, "before": before, "images": images, "out": args.out}
+                   "map_worst": map_worst, "regions": regions, "before": before, "before_what": args.before_what,
+                   "images": images, "out": args.out}
         text = document(report, run.commit_of(report), context)
     except (run.ReportError, OSError, ValueError) as error:
         sys.exit(f"MISS: {error}")
