@@ -27,6 +27,7 @@ help:
 	@echo "make eco-final        the IR ECO on the routed release layout, in build/eco"
 	@echo "make eco-signoff      the ECO's sign-off and own checks"
 	@echo "make signoff          the whole sign-off of the release layout and of the ECO"
+	@echo "make eco-reports      the IR maps and three reports of release 1.1 from the ECO's sign-off run"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so stages
@@ -321,13 +322,18 @@ eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.p
 eco-ir-aim:
 	$(IR_MAP) $(ECO_RUN) --table $(BUILD)/ir/eco_hot_spots.txt --aim-mv $(ECO_IR_AIM_MV)
 
-# The ECO's IR maps and the virus IR report of release 1.1, both from the
-# ECO's sign-off run, with release 1.0's region drops as the before column.
-.PHONY: eco-ir-report
+# The three reports of release 1.1 from the ECO's sign-off run and own checks:
+# the IR maps and the virus IR report, with release 1.0's region drops as the
+# before column, the power report and the SLVT share report.
+.PHONY: eco-ir-report eco-reports
 eco-ir-report:
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(ECO_RUN) IR_IMAGES=doc/images/eco
 	$(MAKE) --no-print-directory report-virus-ir SIGNOFF_RUN=$(ECO_RUN) SIGNOFF_CONFIG=$(ECO_CONFIG) \
 		IR_REPORT_IMAGES="doc/images/eco/ir_vdd.png doc/images/eco/ir_vss.png"
+
+eco-reports: eco-ir-report
+	$(MAKE) --no-print-directory report-power report-slvt SIGNOFF_RUN=$(ECO_RUN) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+		POWER_DIR=$(BUILD)/eco_power POWER_DEF=$(ECO_DIR)/final.def
 
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
@@ -384,13 +390,20 @@ reports-fault:
 		cat $(BUILD)/reports/$$case.log; echo "$$case: rejected as expected"; \
 	done
 
+# A run with a [frozen] table reads two DEF files; each report must take the
+# one that it is given and refuse any other (tests/cases/layout_pick_faults.py).
+.PHONY: report-layout-fault
+report-layout-fault:
+	python3 tests/cases/layout_pick_faults.py $(BUILD)/reports/layout_pick
+
 # CI
 CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_faults early final \
               flow-slack flow-slack-fault router-drc router-drc-fault vt-share vt-share-fault \
               equiv-final scan-sim scan-sim-fault four-state four-state-fault \
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
               sram-corner-views-fault ir-map-fault ir-spots-fault pin-table-fault \
-              eco-final eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault
+              eco-final eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault \
+              report-layout-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)

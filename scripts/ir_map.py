@@ -28,6 +28,7 @@ def read_voltages(path):
     if not path.is_file():
         raise InputError(f"{path}: no such file")
     points = []
+    names = []
     with path.open() as stream:
         header = stream.readline().rstrip("\n")
         if not header:
@@ -45,9 +46,26 @@ def read_voltages(path):
             except ValueError:
                 raise InputError(f"{path}:{number}: cannot parse '{line.rstrip()}'") from None
             points.append((x, y, volts))
+            names.append(fields[0].replace("\\", ""))
     if not points:
         raise InputError(f"{path}: no voltage rows")
-    return np.array(points)
+    return np.array(points), names
+
+
+
+# WORST POINT
+# Cells that share a row can carry the same drop to the last digit of the
+# voltage file. A filler or tap on the rail then ties with the cell beside it,
+# and the file's order alone would name the filler. Among the tied points the
+# first that draws current (in the run's instance power) is named, as the
+# hot-spot table names only cells with power; with no power, the first point.
+def worst_index(drops, names, power):
+    tied = np.flatnonzero(drops == drops.max())
+    if power is not None:
+        for index in tied:
+            if power.get(names[index], 0.0) > 0.0:
+                return int(index)
+    return int(tied[0])
 
 
 def read_power(path):
@@ -288,8 +306,9 @@ def main():
         power, ground = args.rails
         drops = {}
         points = {}
+        names = {}
         for rail in args.rails:
-            table = read_voltages(args.run / "ir" / f"{rail}.voltage.csv")
+            table, names[rail] = read_voltages(args.run / "ir" / f"{rail}.voltage.csv")
             points[rail] = table[:, :2]
             drops[rail] = args.supply - table[:, 2] if rail == power else table[:, 2]
         def_file = args.def_file or args.run / "layout" / "final.def"
@@ -310,7 +329,7 @@ def main():
     lines.append(f"{'rail':6} {'worst mV':>9} {'%':>6} {'x um':>8} {'y um':>8} {'bump um':>8}  region")
     worst = {}
     for rail in args.rails:
-        index = int(np.argmax(drops[rail]))
+        index = worst_index(drops[rail], names[rail], power)
         x, y = points[rail][index]
         worst[rail] = (x, y, drops[rail][index])
         lines.append(f"{rail:6} {drops[rail][index] * 1e3:9.2f} {drops[rail][index] / args.supply * 100:6.2f} "
@@ -328,7 +347,8 @@ def main():
             if not inside.any():
                 row += f"{'-':>8} {'-':>7} {'-':>7} {'-':>7} "
                 continue
-            index = np.flatnonzero(inside)[int(np.argmax(drops[rail][inside]))]
+            index = np.flatnonzero(inside)[worst_index(drops[rail][inside],
+                                                       [names[rail][i] for i in np.flatnonzero(inside)], power)]
             x, y = points[rail][index]
             row += f"{drops[rail][index] * 1e3:8.2f} {x:7.1f} {y:7.1f} {nearest(x, y, pads[rail]):7.1f} "
             region_worst.append((name, rail, drops[rail][index] * 1e3))

@@ -50,10 +50,19 @@ def item_text(report, check, item):
     raise ReportError(f"{report['folder']}/report.json: no item {item} in the {check} check")
 
 
-def recorded_def(report):
+def recorded_def(report, def_path=None):
+    # A run with a [frozen] table also reads the layout it started from, so
+    # the DEF is picked by its path when one is given; with one DEF among the
+    # inputs, that one is the layout.
     defs = [path for path in report["inputs"] if path.endswith(".def")]
+    if def_path is not None:
+        wanted = Path(os.path.abspath(def_path))
+        named = [path for path in defs if Path(os.path.abspath(ROOT / path)) == wanted]
+        if len(named) == 1:
+            return named[0], report["inputs"][named[0]]
     if len(defs) != 1:
-        raise ReportError(f"{report['folder']}/report.json: {len(defs)} DEF files among the run's inputs, not one")
+        raise ReportError(f"{report['folder']}/report.json: {len(defs)} DEF files among the run's inputs"
+                          + (f", none of them {def_path}" if def_path is not None else ", not one"))
     return defs[0], report["inputs"][defs[0]]
 
 
@@ -97,7 +106,7 @@ def sha256(path):
 
 
 def check_layout(report, def_path):
-    name, digest = recorded_def(report)
+    name, digest = recorded_def(report, def_path)
     if not Path(def_path).is_file():
         raise ReportError(f"{def_path}: no such file")
     if sha256(def_path) != digest:
