@@ -308,7 +308,11 @@ Hand-off views
 ``make views`` builds every view from the final database into
 ``build/handoff/``, with ``SHA256SUMS`` beside them. ``make view-checksums``
 checks every view against that file and prints the GDS and netlist lines for
-the release record.
+the release record. Release 1.1 hands off the IR ECO's layout: ``make
+eco-views`` builds the same views from the ECO's database into
+``build/eco_handoff/`` (``make eco-view-checksums``). Its netlist, pins and
+outline are release 1.0's; its GDS, SPEF, timing models and SDC carry the
+ECO's supply metal and rerouted nets.
 
 .. list-table::
    :header-rows: 1
@@ -348,5 +352,5 @@ with those rules, so the three files hold the same resistance and
 capacitance. They differ only where the extraction's threads split the
 coupling between a pair of nets differently over the nets' nodes (about 45
 nets, with the same sum), and in the last printed digit of one net's total.
-The SS file equals the one that the final stage of the flow wrote. Wire resistance at 100 C is therefore not
-raised at SS, and the corners differ in their cell libraries alone.
+The SS file equals the one that the final stage of the flow wrote. Wire
+resistance at 100 C is therefore not raised at SS, and the corners differ in their cell libraries alone.

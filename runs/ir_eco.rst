@@ -8,13 +8,15 @@ spreading clock buffers, without giving back timing. This record follows an
 ECO toward that on release 1.0's routed database: the diagnosis, the local
 changes, the trials, and the result against the ECO's targets.
 
-The ECO as committed (``64e3813``) adds supply straps and stacks only, clear
-of the clock and scan data routes. It meets the 4.6 mV aim on VSS (4.56 mV)
-and lowers VDD's worst drop from 5.51 to 4.75 mV, over the aim. Setup is
+The ECO as committed (``5da3b60``, trial T20) adds supply straps and stacks
+only, clear of the clock and scan data routes, and one VDD strap piece over
+the VDD peak. It meets the 4.6 mV aim on both rails: the worst drop falls
+from 5.51 to 4.59 mV on VDD and from 5.38 to 4.56 mV on VSS. Setup is
 release 1.0's (+38.974 ps); hold is +10.128 ps, 0.022 ps below release 1.0's
 +10.150 ps and above the target of +10.1 ps. Of the trials behind it, those
-that met the aim on both rails gave back 1.2 to 1.7 ps of hold, and those
-that kept timing missed the aim on VDD.
+that met the aim with straps running beside clock wires gave back 1.2 to
+1.7 ps of hold, and those that kept clear of the clock wires missed the aim
+on VDD until the piece over the peak cell was added.
 
 The release layout is rebuilt by ``make final``; its design inputs,
 constraints, flow scripts and settings are those of ``b743c9e``, and the
@@ -58,32 +60,32 @@ strap level limits, named bump distance where the nearest bump is more than
 35 um away. Both of the latter mean that the current reaches the stack with
 too much drop already, over the M5 and M6 straps.
 
-VDD, release 1.0 (``after`` is the ECO as committed, from sign-off's IR check
-on trial T18's layout, ``--only ir``):
+VDD, release 1.0 (``after`` is the ECO as committed, from the IR check of
+the ECO's sign-off run, section Result):
 
 ==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
 rank instance                                      cell      uA    mV    region         stack strap bump  at stack local limit         after
 ==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
-1    ``clkbuf_leaf_0__026090_``                    BUFx12f   21.5  5.51  spine          2.00  2.00  32.4  4.57     0.95  strap level   3.92
-2    ``clkbuf_2_0__f__026090_``                    BUFx12f   32.7  5.47  spine          1.19  1.19  36.9  4.92     0.56  bump distance 4.75
-3    ``u_arbiter.g_quad[0].head_data[50]``         SDFHx1    3.0   5.42  spine          1.27  1.27  37.0  4.92     0.51  bump distance 4.71
-4    ``u_arbiter.g_quad[0].head_data[96]``         SDFHx1    3.2   5.29  spine          1.80  1.80  33.9  4.92     0.37  strap level   3.80
-5    ``hold16226``                                 BUFx4     0.9   5.26  spine          2.30  2.30  38.0  4.92     0.34  bump distance 4.60
-6    ``_156398_``                                  INVx1     0.1   5.25  spine          0.63  0.63  36.4  4.92     0.33  bump distance 4.49
-7    ``u_arbiter.g_quad[0].head_data[51]``         SDFHx1    3.1   5.22  spine          2.35  2.35  38.1  4.92     0.30  bump distance 4.58
-8    ``rebuffer11382``                             BUFx6f    0.0   5.22  spine          1.25  1.25  31.6  4.57     0.65  strap level   3.79
+1    ``clkbuf_leaf_0__026090_``                    BUFx12f   21.5  5.51  spine          2.00  2.00  32.4  4.57     0.95  strap level   3.85
+2    ``clkbuf_2_0__f__026090_``                    BUFx12f   32.7  5.47  spine          1.19  1.19  36.9  4.92     0.56  bump distance 4.05
+3    ``u_arbiter.g_quad[0].head_data[50]``         SDFHx1    3.0   5.42  spine          1.27  1.27  37.0  4.92     0.51  bump distance 4.03
+4    ``u_arbiter.g_quad[0].head_data[96]``         SDFHx1    3.2   5.29  spine          1.80  1.80  33.9  4.92     0.37  strap level   3.62
+5    ``hold16226``                                 BUFx4     0.9   5.26  spine          2.30  2.30  38.0  4.92     0.34  bump distance 4.04
+6    ``_156398_``                                  INVx1     0.1   5.25  spine          0.63  0.63  36.4  4.92     0.33  bump distance 3.87
+7    ``u_arbiter.g_quad[0].head_data[51]``         SDFHx1    3.1   5.22  spine          2.35  2.35  38.1  4.92     0.30  bump distance 4.03
+8    ``rebuffer11382``                             BUFx6f    0.0   5.22  spine          1.25  1.25  31.6  4.57     0.65  strap level   3.74
 9    ``clkbuf_2_2__f__026090_``                    BUFx12f   35.0  5.12  spine          1.68  1.68  38.7  4.20     0.92  bump distance 3.83
-10   ``u_arbiter.g_quad[0].head_data[102]``        SDFHx1    3.0   5.06  spine          0.67  0.67  35.1  4.92     0.15  bump distance 4.00
-11   ``u_arbiter.g_quad[0].head_data[98]``         SDFHx1    3.1   5.05  spine          2.23  2.23  38.9  4.23     0.82  bump distance 4.45
-12   ``rebuffer11421``                             BUFx6f    19.9  5.02  spine          0.55  0.55  30.9  4.57     0.46  strap level   3.72
+10   ``u_arbiter.g_quad[0].head_data[102]``        SDFHx1    3.0   5.06  spine          0.67  0.67  35.1  4.92     0.15  bump distance 3.70
+11   ``u_arbiter.g_quad[0].head_data[98]``         SDFHx1    3.1   5.05  spine          2.23  2.23  38.9  4.23     0.82  bump distance 3.99
+12   ``rebuffer11421``                             BUFx6f    19.9  5.02  spine          0.55  0.55  30.9  4.57     0.46  strap level   3.68
 13   ``rebuffer11751``                             BUFx4     5.4   5.01  spine          2.03  2.03  38.3  4.20     0.81  bump distance 3.65
-14   ``clkbuf_leaf_1__026090_``                    BUFx12f   21.4  4.96  spine          2.42  2.42  38.6  4.03     0.94  bump distance 3.76
-15   ``rebuffer3239``                              INVx3     2.3   4.95  spine          0.14  0.14  35.9  4.92     0.03  bump distance 4.14
+14   ``clkbuf_leaf_1__026090_``                    BUFx12f   21.4  4.96  spine          2.42  2.42  38.6  4.03     0.94  bump distance 3.68
+15   ``rebuffer3239``                              INVx3     2.3   4.95  spine          0.14  0.14  35.9  4.92     0.03  bump distance 3.73
 16   ``clkbuf_leaf_4__026090_``                    BUFx12f   21.7  4.92  spine          1.95  1.95  37.5  4.12     0.79  bump distance 4.00
 17   ``u_arbiter.g_quad[0].head_data[87]``         SDFHx1    3.2   4.92  spine          1.92  1.92  37.4  4.12     0.79  bump distance 4.00
-18   ``_153792_``                                  OR2x2     0.6   4.92  spine          2.53  2.53  38.5  4.03     0.89  bump distance 3.70
+18   ``_153792_``                                  OR2x2     0.6   4.92  spine          2.53  2.53  38.5  4.03     0.89  bump distance 3.62
 19   ``_156824_``                                  OAI22x1   0.7   4.88  spine          2.44  2.44  37.9  4.20     0.68  bump distance 3.43
-20   ``_157348_``                                  OAI22x1   0.2   4.82  spine          2.22  2.22  37.8  4.37     0.45  bump distance 3.72
+20   ``_157348_``                                  OAI22x1   0.2   4.82  spine          2.22  2.22  37.8  4.37     0.45  bump distance 3.58
 ==== ============================================= ========= ===== ===== ============== ===== ===== ===== ======== ===== ============= =====
 
 VSS, release 1.0:
@@ -159,6 +161,10 @@ the release database. No cell is moved, added or removed.
   second-level buffer), 95 to 110 um (spot 4) and 1.5 to 30 um (spot 3).
 - **One VSS strap piece** on M5 near x = 191.3 um, y = 217.3 to 221.2 um,
   with its stacks, between the strap pairs at bank 2's north edge (spot 2).
+- **One VDD strap piece** on M5 near x = 179.3 um, y = 104.0 to 110.5 um,
+  over the arbiter tree's second-level buffer (spot 1). Its stacks land on
+  the VDD rails of the buffer's row and the rows around it, at the cells,
+  where the window straps had left the nearest stacks 1.2 um and more away.
 - **Routes kept.** New metal keeps a clearance from the wires and vias of
   the clock nets and of the scan data nets into SI pins (0.018 um on M2 to
   0.12 um on M6, by the layers' spacing rules), and a clock wire on M4 to M7
@@ -171,13 +177,15 @@ the release database. No cell is moved, added or removed.
   20 tracks of its place. The router moves the other signal nets that the
   new metal crosses.
 
-The stage log (``build/eco/eco.log``) counts 104 M5 and 85 M6 strap
-pieces, 1,935 stacks and 898 cuts, with 844 stacks left out. The piece at
-bank 2 stands at x = 192.116 um, with 6 stacks. The router moved 1,361 of
-the 21,148 signal nets with wires near the windows, 238 of them clock, scan
-data or input cone nets, and 23 of the nets that the new metal kept clear
-of; it ends with 0 violations. Compared with release 1.0's parasitics, 56
-clock nets changed load, by at most 1.1 fF (``clknet_2_2__f__026090_``).
+The stage log (``build/eco/eco.log``) counts 105 M5 and 85 M6 strap
+pieces, 1,945 stacks and 900 cuts, with 844 stacks left out. The piece at
+bank 2 stands at x = 192.116 um, with 6 stacks, and the piece in the spine
+at x = 178.628 um, with 10 stacks. The router moved 1,367 of the 21,148
+signal nets with wires near the windows, 238 of them clock, scan data or
+input cone nets, and 23 of the nets that the new metal kept clear of; it
+ends with 0 violations. Compared with release 1.0's SS parasitics, 56 clock
+nets changed load by more than 0.1 fF, by at most 1.1 fF
+(``clknet_2_2__f__026090_``), and 464 changed at all.
 The ECO's incremental global route report holds 19 over-capacity gcell
 edges, which the router says come from the global route stored in the
 release database; release 1.0's own final global route report has 25.
@@ -188,8 +196,8 @@ release database; release 1.0's own final global route report has 25.
    The spine window at x = 160 to 200 um, y = 95 to 125 um, before (left)
    and after (right): supply straps on M5 (blue) and M6 (green), cells as
    outlines, and the arbiter tree's second-level buffer and first leaf, the
-   release's VDD peak, in red (``make eco-images``, from the layouts of
-   ``64e3813``).
+   release's VDD peak, in red; the VDD piece runs through the buffer on the
+   left (``make eco-images``, from the layouts of ``5da3b60``).
 
 Trials
 ------
@@ -199,7 +207,7 @@ Each change was judged on the ECO database with sign-off's checks alone
 each with its own out folder): ``ir`` for the drops and ``slack`` for
 timing, with ``grid`` and ``frozen`` on some. Trial settings were given by an
 override file (``ECO_SETTINGS``), not committed; the committed settings
-are those of T18. T1 to T4 ran on a build machine that is no longer there;
+are those of T20. T1 to T4 ran on a build machine that is no longer there;
 T1 and T4 are the figures noted when they ran, and T2 and T3 are not
 recorded. T5 is the previous ECO (commit ``4af798e``), whose figures are
 from its whole sign-off, and T6 its variant without moves; both ran on this
@@ -229,6 +237,8 @@ T16    T15 with quarter-pitch columns in the receive strip         5.17 mV      
 T17    every window keeps clock and scan nets, halo on M4 to M7    5.12 mV      4.56 mV      +38.974 ps  +10.128 ps
 T18    T17 without the halo around the arbiter tree                4.75 mV      4.56 mV      +38.974 ps  +10.128 ps
 T19a   T18 with a halo of 0.25 um                                  4.68 mV      5.34 mV      +38.974 ps  +10.128 ps
+T20    T18 with a VDD piece over the arbiter tree's second-level   4.59 mV      4.56 mV      +38.974 ps  +10.128 ps
+       buffer
 =====  ==========================================================  ===========  ===========  ==========  ==========
 
 The timing nets are the clock nets, the scan data nets into SI pins and
@@ -269,42 +279,55 @@ them in input cones). A blank is not measured. What each step showed:
   4.75 mV, with timing unchanged against T17. A smaller halo for the other
   trees (T19a) moved the bank 2 piece's column and lost its stacks (VSS
   5.34 mV) for 0.07 mV on VDD.
+- **T20: a piece over the peak cell.** In T18 the cells over the aim were
+  the buffer ``clkbuf_2_0__f__026090_`` (4.75 mV) and two registers and a
+  hold buffer beside it in the same row, each 1.2 to 2.3 um along the rail
+  from its nearest stack, with 0.5 to 0.7 mV of its drop on that rail. The
+  window straps stand on the base strap columns' halfway places, none over
+  these cells. One M5 piece over the buffer, found on the column with room
+  for the most stacks as the bank 2 piece is, takes 10 stacks onto the VDD
+  rails of its row and the rows beside it and cuts to the M6 straps it
+  crosses; it needs no M6 track over the row. The buffer fell to 4.05 mV,
+  and the worst VDD cell is now a third-level buffer of bank 5's gated tree,
+  ``clkbuf_3_0_0__026093_`` in the spine at x = 91.1 um, at 4.59 mV, which
+  no window or piece of this ECO reaches (4.59 mV in T18 too). Timing came
+  out equal to T18's.
 
-The 0.022 ps of hold that T15 to T19a give back is on the snoop's scan shift
+The 0.022 ps of hold that T15 to T20 give back is on the snoop's scan shift
 path (``u_snoop.in_word[216]`` to ``in_word[115]``, shift and func modes at
 FF): the ``coh_clk`` tree net ``clknet_2_1_0_coh_clk`` carries 0.03 fF more,
 from new metal crossing it on another layer, which the halo does not cover.
 
 Three attempts that kept timing (every route kept, T10 and T11; the timing
 nets kept, T12 and T16; clock and scan nets kept with a halo, T17 to T19a)
-each missed the aim for its own reason, given above. The committed ECO is
-T18, the best of them; the VDD aim stays open in ``signoff/pending``
-(``eco_ir_aim``). What limits it: the VDD peak is the arbiter tree's
-second-level buffer ``clkbuf_2_0__f__026090_`` (4.75 mV), whose stacks sit
-at 4.07 mV with 36.9 um to the nearest VDD bump ("bump distance"). The M6
-tracks over its row are taken by the ``core_clk`` trunk and the receive
-tree's root and branch nets (``clknet_0__026091_``, ``clknet_2_2__f__026091_``,
-``clknet_2_3__f__026091_``, 22 to 25 um of M6 each within 15 um of the spot),
-and the straps that cleared it in T12 and T14 loaded those nets and cost
-the receive input paths their hold. Clearing it needs hold repair on those
-paths or the tree nets moved off the spine's M6, both outside this ECO's
-frame of a frozen netlist and kept clock routes.
+each missed the VDD aim for its own reason, given above. T18's spot table
+named the buffer's limit the bump distance, since its stacks sat at
+4.07 mV with 36.9 um to the nearest VDD bump, and the M6 tracks over its
+row are taken by the ``core_clk`` trunk and the receive tree's root and
+branch nets (``clknet_0__026091_``, ``clknet_2_2__f__026091_``,
+``clknet_2_3__f__026091_``, 22 to 25 um of M6 each within 15 um of the
+spot), so that no M6 strap fits there without running beside them. The
+rail part of 0.5 to 0.7 mV at each cell over the aim was the part that an
+M5 piece alone could take off, and T20 shows that it took off more than
+that, since the stacks at the cells also carry the row's current up
+directly. The committed ECO is T20.
 
 Result
 ------
 
-The drops below are from sign-off's IR check on trial T18's layout, which
-``make eco-final`` on ``64e3813`` rebuilds byte for byte (DEF SHA-256
-``55ce62cb...``). The worst drop is 4.75 mV on VDD, at
-``clkbuf_2_0__f__026090_`` (178.58, 107.19 um), and 4.56 mV on VSS, at
-``_109863_`` (15.31, 108.00 um) in the receive strip's row. The VSS aim is
-met; the VDD aim is missed by 0.15 mV, with three spine cells over it. The
-whole tables of the 20 worst cells of each rail before and after, with the
-region statistics, are ``runs/ir_spots_release10.txt`` and
-``runs/ir_spots_eco.txt`` (``make ir-spots``, the latter with
-``SPOTS_BEFORE``).
+The drops below are from the IR check of the ECO's sign-off run
+(``oldmeldrum_ack_eco``) in the clean-checkout ``make signoff`` of release
+1.1 (run record Sign-off runs, section Release 1.1 run), on the layout that
+``make eco-final`` builds from ``5da3b60`` (DEF SHA-256 ``c6934e61...``,
+the same bytes as trial T20's). The worst drop is 4.59 mV on VDD, at
+``clkbuf_3_0_0__026093_`` (91.10, 104.49 um) in the spine, and 4.56 mV on
+VSS, at ``_109863_`` (15.31, 108.00 um) in the receive strip's row. Both
+are within the aim of 4.6 mV (``make eco-ir-aim``). The whole tables of the
+20 worst cells of each rail before and after, with the region statistics,
+are ``runs/ir_spots_release10.txt`` and ``runs/ir_spots_eco.txt`` (``make
+ir-spots``, the latter with ``SPOTS_BEFORE``).
 
-Every one of the 40 cells of the diagnosis fell, by 0.3 to 1.6 mV. By region
+Every one of the 40 cells of the diagnosis fell, by 0.3 to 1.7 mV. By region
 (the worst drop, the 99.9th percentile and the median over the cells that
 draw current, and the count over 4.6 mV):
 
@@ -312,7 +335,7 @@ draw current, and the count over 4.6 mV):
 region          rail worst mV      99.9% mV      median mV     over aim
 =============== ==== ============= ============= ============= ==========
 \               \    before after  before after  before after  before after
-spine           VDD  5.51   4.75   4.65   4.10   2.35   2.31   55     3
+spine           VDD  5.51   4.59   4.65   4.03   2.35   2.31   55     0
 bank 1 column   VDD  4.56   4.56   3.82   3.82   2.52   2.51   0      0
 bank 5 column   VDD  4.20   4.20   3.54   3.54   2.54   2.54   0      0
 bank 2 column   VDD  3.94   3.94   3.80   3.80   2.40   2.40   0      0
@@ -342,15 +365,17 @@ other           VSS  2.77   2.68   2.77   2.68   2.37   2.37   0      0
 .. figure:: ../doc/images/eco/ir_vdd.png
    :width: 100%
 
-   Static drop on VDD at virus power after the ECO, from sign-off's IR check
-   on trial T18's layout (``make ir-map IR_RUN=... IR_IMAGES=doc/images/eco``).
+   Static drop on VDD at virus power after the ECO, from the IR check of the
+   ECO's sign-off run in the release 1.1 run (``make eco-ir-report``).
 
 .. figure:: ../doc/images/eco/ir_vss.png
    :width: 100%
 
    Static drop on VSS at virus power after the ECO, from the same run.
 
-Release 1.0's maps, from its release run, stay in the virus IR report.
+The virus IR report of release 1.1 shows these maps, with release 1.0's
+region drops as its before column; release 1.0's own maps stay in
+``doc/images``.
 
 This table counts the cells that draw current (``make ir-spots``). The IR
 map's region table, which the virus IR report gives, counts every terminal,
@@ -359,10 +384,11 @@ fill and tap cells too, and so reads higher in some regions.
 Timing
 ------
 
-Sign-off's slack check on T18's layout gives setup +38.974 ps, release
+The slack check of the ECO's sign-off run gives setup +38.974 ps, release
 1.0's figure and path (``bank_gen[4].u_bank.c2_free[19]`` at SS), and hold
 +10.128 ps on the snoop's scan shift path at FF. The receive input path
 ``rx_data[78]`` to ``u_rx.skid_data[78]`` holds at +10.7 ps (+11.0 ps in
 release 1.0), and the arbiter's input paths from ``ack_ready`` gained setup
 (+42.8 ps against +39.0 ps), since the straps beside the arbiter tree delay
-its registers' clock.
+its registers' clock. These are T18's figures too: the VDD piece of T20
+changed no reported path.

@@ -46,5 +46,11 @@ eco,ir_T14,working tree,0.039,0.000,0.009,,0,,,"IR ECO trial: spine windows and 
 eco,ir_T15,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T14 with a 0.5 um halo around clock wires; signoff --only slack: setup +38.974, hold +10.127 ps on the snoop scan shift path; ir not run; not kept"
 eco,ir_T16,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T15 with quarter-pitch columns in the receive strip; signoff --only slack,ir,frozen: frozen 9 of 9, setup +38.974, hold +10.127 ps, VDD 5.17 / VSS 5.36 mV; not kept"
 eco,ir_T17,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: every window keeps clock and scan data nets, halo on M4 to M7; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 5.12 / VSS 4.56 mV; not kept"
-eco,ir_T18,64e3813,0.039,0.000,0.010,19,0,,,"IR ECO as committed: T17 without the halo around the arbiter tree; 1,361 nets rerouted, 0 router violations; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 4.75 / VSS 4.56 mV; make eco-own 10 of 11 (eco-ir-aim fails on VDD)"
+eco,ir_T18,64e3813,0.039,0.000,0.010,19,0,,,"IR ECO committed at 64e3813, replaced by T20: T17 without the halo around the arbiter tree; 1,361 nets rerouted, 0 router violations; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 4.75 / VSS 4.56 mV; make eco-own 10 of 11 (eco-ir-aim fails on VDD)"
 eco,ir_T19a,working tree,0.039,0.000,0.010,,0,,,"IR ECO trial: T18 with a halo of 0.25 um; signoff --only slack,ir: setup +38.974, hold +10.128 ps, VDD 4.68 / VSS 5.34 mV; not kept"
+signoff,eco_T18,64e3813,0.039,0.000,0.010,19,0,17371,92583,"make eco-signoff in a clean clone of 64e3813 (T18): SIGNOFF PASS oldmeldrum_ack_eco, 29 checks, goals 8 of 8; 197.37 mW; own checks: eco-ir-aim fails on VDD (4.75 mV)"
+eco,ir_T20,5da3b60,0.039,0.000,0.010,19,0,,,"IR ECO as committed: T18 with one VDD M5 piece over clkbuf_2_0__f__026090_ (x = 178.628 um, 10 stacks); 1,367 nets rerouted, 0 router violations; signoff --only ir,slack: setup +38.974, hold +10.128 ps, VDD 4.59 / VSS 4.56 mV, aim met on both rails"
+signoff,rel13,96c57fc,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a clean checkout of 96c57fc: release layout SIGNOFF PASS, 28 checks, own checks 10 of 10; ECO sign-off killed for want of memory (a trial sign-off beside it); no ECO result"
+signoff,rel14,c96f8dd,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a clean checkout of c96f8dd: release layout SIGNOFF PASS, 28 checks, own checks 10 of 10, GDS 7e61dc73 as rel13; build machine shut down during the ECO sign-off; no ECO result"
+signoff,release11,c96f8dd,0.039,0.000,0.010,25,0,17371,92583,"release 1.1: make signoff from a clean checkout of c96f8dd, 8,743 s: release layout SIGNOFF PASS, 28 checks, figures of release 1.0, own checks 10 of 10"
+signoff,release11_eco,c96f8dd,0.039,0.000,0.010,19,0,17371,92583,"release 1.1, same run, the ECO's layout: SIGNOFF PASS oldmeldrum_ack_eco, 29 checks, frozen 9 of 9, goals 8 of 8; setup +38.974, hold +10.128 ps; IR 4.59 / 4.56 mV; 197.37 mW; port skew 11.8 ps; own checks 11 of 11, drop aim met"

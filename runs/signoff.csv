@@ -44,4 +44,4 @@ oldmeldrum_ack_eco,power_mw,197.371
 oldmeldrum_ack_eco,setup_slack_ns,0.038974
 oldmeldrum_ack_eco,synth_cells,92583
 oldmeldrum_ack_eco,timed_endpoints,100493
-oldmeldrum_ack_eco,wire_length_um,999510
+oldmeldrum_ack_eco,wire_length_um,999511

@@ -291,3 +291,134 @@ routed. ``make signoff`` exited 1 for the ECO's sign-off.
 
 The run record IR ECO on the release 1.0 layout explains the two misses.
 Release 1.1 is therefore not signed off.
+
+ECO sign-off of ``64e3813``
+---------------------------
+
+``make eco-signoff SIGNOFF_JOBS=14`` ran once in a clean clone of
+``64e3813`` (the ECO of trial T18), with ``build/`` a link to an empty
+folder, on a build machine that is no longer there. It took 142 minutes,
+the ``sdc`` check 7,805 s of them, and gave SIGNOFF PASS for level
+``oldmeldrum_ack_eco``: 29 checks passed, ``frozen`` 9 of 9 and ``goals``
+8 of 8, with setup +38.974 ps, hold +10.128 ps and 197.37 mW of virus
+power. It wrote its figures to ``runs/signoff.csv``. Its log went with that
+machine, so no excerpt of it is given here. The ECO's own checks failed
+only the drop aim on VDD (4.75 mV against 4.6 mV); they gave ``core_clk``
+skew 19.8 ps at SS and 20.8 ps at FF, idle 11.3% of sustained (8.158 /
+72.395 mW), SLVT share 8.02% and utilization 56.7% placed and 58.9%
+routed. The ECO of T18 is not a release: trial T20 replaced it (run record
+IR ECO on the release 1.0 layout).
+
+Interrupted run of ``96c57fc``
+------------------------------
+
+``make signoff SIGNOFF_JOBS=14`` ran once in a clean clone of ``96c57fc``
+(the ECO of T18) with an empty ``build/``. It rebuilt release 1.0's layout,
+and the release layout's sign-off gave SIGNOFF PASS, 28 checks, in 3,654 s,
+with its own checks 10 of 10 and the figures of release 1.0. The ECO's
+sign-off was then killed by the kernel for want of memory after 684 s, when
+its ``gatesim`` check had passed, because a trial sign-off (``--only
+ir,slack`` at 6 jobs, for trial T20) ran beside it on the same machine. The
+ECO's own checks that followed found no voltage files in the killed run, so
+``make eco-ir-aim`` failed, and ``make signoff`` exited 2 after 5,202 s.
+This run signed off no ECO. The whole sign-off of the next run had the
+machine to itself.
+
+Interrupted run of ``c96f8dd``
+------------------------------
+
+``make signoff SIGNOFF_JOBS=14`` ran once in a clean clone of ``c96f8dd``
+(the ECO of trial T20) with an empty ``build/``. The release layout's sign-off gave SIGNOFF PASS, 28 checks,
+and its own checks passed 10 of 10 with release 1.0's figures. Its hand-off
+views had the GDS checksum ``7e61dc73…`` and the netlist checksum
+``9769c269…``, the same as those of the interrupted run of ``96c57fc``: two
+builds from empty folders gave the same GDS byte for byte. The build
+machine was shut down while the ECO's sign-off was running, and the run and
+its log were lost with it; this record is written from the figures read
+from the log before that. This run signed off no ECO.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_JOBS=14`` ran once in a clean clone of ``c96f8dd``,
+placed so that the locked limits are compared, with ``build/`` a link to an
+empty folder on a new build machine, and nothing else running beside it.
+The target rebuilt release 1.0's layout, ran the IR ECO on it, and then
+ran, one after the other, the release layout's sign-off and own checks and
+the ECO's sign-off and own checks. It ended with exit status 0 after
+8,743 s. The rebuilt release layout has the checksums of release 1.0 (DEF
+``b8bd6fec``, netlist ``9769c269``, GDS ``7e61dc73``), so three builds from
+empty folders (this run and the two interrupted runs above) gave the same
+GDS byte for byte. The ECO's layout has the DEF ``c6934e61`` of trial T20
+and the GDS ``5df9a425``. A second build of both layouts' views from an
+empty ``build/`` in the working folder (``make eco-view-checksums
+view-checksums``, after the run) gave the same GDS and netlist checksums
+for both.
+
+The release layout's run ``oldmeldrum_ack`` took 4,101 s and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  electrical   13 of 13 items passed, 558 s
+   PASS  slack        36 of 36 items passed, 568 s
+   PASS  mutants      2 of 2 items passed, 1003 s
+   PASS  ir           2 of 2 items passed, 1222 s
+   PASS  drc          3 of 3 items passed, 1275 s
+   PASS  clocks       16 of 16 items passed, 4100 s
+   PASS  sdc          23 of 23 items passed, 4101 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of release 1.0: setup +38.974 ps, hold +10.15 ps,
+197.33 mW of virus power, IR drop 5.51 mV (0.79%), port skew 11.1 ps and
+92,583 cells, and its lines of ``runs/signoff.csv`` came out unchanged.
+The own checks passed 10 of 10: clock tree stage setup -20.97 ps (pending)
+and the ECO stage of the flow +31.76 ps setup and +10.47 ps hold at SS,
+``core_clk`` skew 21.4 ps at SS and 21.0 ps at FF, idle 11.3% of sustained
+(8.155 / 72.360 mW), SLVT share 8.02%, and utilization 56.7% placed and
+58.9% routed.
+
+The ECO's run ``oldmeldrum_ack_eco`` took 3,774 s and gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  mutants      2 of 2 items passed, 392 s
+   PASS  frozen       9 of 9 items passed, 460 s
+   PASS  electrical   13 of 13 items passed, 584 s
+   PASS  slack        36 of 36 items passed, 598 s
+   PASS  lvs          7 of 7 items passed, 666 s
+   PASS  drc          3 of 3 items passed, 1146 s
+   PASS  ir           2 of 2 items passed, 1216 s
+   PASS  clocks       16 of 16 items passed, 3774 s
+   PASS  sdc          23 of 23 items passed, 3774 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals: setup 0.038974 ns (at least 0.038974), hold 0.010128 ns (at
+least 0.0101), virus power 197.37 mW (at most 199.3), and the five design
+goals of the release. Its IR check gave 4.59 mV (0.655%) on VDD at
+``clkbuf_3_0_0__026093_`` (91.098, 104.49 um) and 4.56 mV (0.651%) on VSS at
+``_109863_`` (15.309, 108 um); its clock check clock skew 23.4 ps
+and port skew 11.8 ps. The worst setup path is the release's
+(``bank_gen[4].u_bank.c2_free[19]``). Only the ``wire_length_um`` line of
+``runs/signoff.csv`` changed, from 999,510 to 999,511 um, against the run
+of ``64e3813``. The ECO's own checks passed 11 of 11: ECO stage slack
++31.62 ps setup and +29.38 ps hold, 0 router violations, overflow 19 (25 in
+the release), the drop aim met on both rails (4.59 / 4.56 mV against
+4.6 mV), scan shift 16 of 16 chains, four-state 4 of 4, SLVT share 8.02%,
+``core_clk`` skew 19.8 ps at SS and 20.8 ps at FF, idle 11.3% of sustained
+(8.16 / 72.39 mW), the power breakdown, and utilization 56.7% placed and
+58.9% routed.
+
+The IR maps, the hot-spot table ``runs/ir_spots_eco.txt`` and the three
+reports of release 1.1 were made from this run's ECO sign-off afterwards
+(``make eco-reports``, ``make ir-spots``). The first attempt stopped on two
+faults of the report scripts, not of the run: on VSS, ``_109863_`` and the
+filler beside it carry the same drop to the last digit of the voltage file,
+and the map named the filler, which comes first in the file, where sign-off
+names the cell, so the virus IR report refused the map; and the power
+report took only a run with one DEF among its inputs, where the ECO's run
+also reads release 1.0's layout, its ``frozen`` start. The map now names,
+of tied points, the first that draws current, and the reports pick the DEF
+that they are given by its path (fault cases in ``make
+report-layout-fault``). Neither change touches a layout input.

@@ -19,32 +19,34 @@ end, and the 35 bump pads in red.
 
 ## Releases
 
-**Release 1.0** is commit `b743c9e`, signed off by `make signoff` in a clean
-checkout: **SIGNOFF PASS** (28 checks, the locked limits compared), and the
-project's own checks 10 of 10. It is the signed-off release. The [release
-note](doc/release.rst) lists what it delivers, with the checksums of the GDS
-and netlist.
+**Release 1.1** is commit `c96f8dd`: release 1.0's routed layout with an IR
+ECO (`eco/`, level `oldmeldrum_ack_eco`). `make signoff` in a clean
+checkout of that commit, with an empty `build/` and the locked limits
+compared, gave **SIGNOFF PASS** for both layouts: release 1.0's (level
+`oldmeldrum_ack`, 28 checks) and the ECO's (29 checks, its goals 8 of 8).
+The project's own checks passed 10 of 10 on the release layout and 11 of 11 on
+the ECO's. It is the current release; its hand-off views are the ECO's
+(`make eco-views`). The [release note](doc/release.rst) lists what it
+delivers, with the checksums of the GDS and netlist of both releases.
 
-**Release 1.1 is not signed off.** Its candidate is commit `64e3813`:
-release 1.0's routed layout with an IR ECO (`eco/`, level
-`oldmeldrum_ack_eco`). The ECO adds supply straps and via stacks in four
-spine windows and one VSS strap piece at bank 2's north edge, kept clear of
-the clock and scan data routes, and moves no cell. It lowers the worst drop
-at virus power from 5.51 to 4.75 mV on VDD, over the aim of 4.6 mV, and
-from 5.38 to 4.56 mV on VSS, within it. Setup stays at release 1.0's
-+38.974 ps; hold is +10.128 ps, 0.022 ps below release 1.0's and above the
-target of +10.1 ps. `make eco-signoff` in a clean clone of `64e3813` gave
-**SIGNOFF PASS** for level `oldmeldrum_ack_eco` (29 checks, goals 8 of 8,
-virus power 197.37 mW), with these figures; its own checks fail only the
-VDD aim (`make eco-ir-aim`). The clean-checkout `make signoff` of both
-layouts together was not run, so release 1.1 is not declared. The record gives the
-trials: straps that met the aim on both rails loaded the clock nets beside
-them and gave back 1.2 to 1.7 ps of hold, and the three ways of keeping
-timing each left VDD over the aim.
+The ECO adds supply straps and via stacks in four spine windows and two
+strap pieces, one on VSS at bank 2's north edge and one on VDD over the
+arbiter tree's second-level buffer, kept clear of the clock and scan data
+routes, and moves no cell. It lowers the worst static drop at virus power
+from 5.51 to 4.59 mV on VDD and from 5.38 to 4.56 mV on VSS, within the aim
+of 4.6 mV on both rails. Setup stays at release 1.0's +38.974 ps; hold is
++10.128 ps, 0.022 ps below release 1.0's and above the target of +10.1 ps.
+The run record IR ECO on the release 1.0 layout gives the diagnosis, the
+trials and the result.
+
+**Release 1.0** is commit `b743c9e`, signed off by `make signoff` in a
+clean checkout (28 checks). Its inputs are unchanged, and `make final`,
+`make gds` and `make views` still rebuild its layout with the checksums in
+the release note.
 
 ![Routed ECO layout](doc/images/layout_eco.png)
 
-The ECO's layout (`make eco-images`, from the layout of `64e3813`) looks as
+The ECO's layout (`make eco-images`, from the layout of `c96f8dd`) looks as
 release 1.0's does at this scale; the window below shows what the ECO
 changed in the spine.
 
@@ -53,33 +55,29 @@ changed in the spine.
 The spine at x = 160 to 200 um, y = 95 to 125 um in release 1.0 (left) and
 after the ECO (right): supply straps on M5 (blue) and M6 (green), cells as
 outlines, and the arbiter tree's second-level buffer and first leaf, the
-release's VDD peak, in red.
+release's VDD peak, in red; the new VDD piece runs through the buffer.
 
 ## Targets and results
 
-The release 1.0 column comes from one run of `make signoff` in a clean
-checkout of `4af798e`, which rebuilt release 1.0's layout with the same
-checksums, and equals the figures of the release 1.0 run. The ECO column
-comes from sign-off's `slack` and `ir` checks run alone on the ECO's layout
-of `64e3813` (trial T18), and from the ECO's own checks (`make eco-own`) on
-the same layout; the ECO's whole sign-off (`make eco-signoff` in a clean clone of
-`64e3813`) then passed with the same setup, hold and drops, and 197.37 mW
-of virus power; a dash is a figure not copied from it here. SRAM timing rests on slow and fast views
-scaled from the kit's typical-only placeholder, and SRAM power on the
-stated 6 and 2 mW, so those figures, the IR drops among them, are
-estimates.
+Both columns come from the one clean-checkout run of `make signoff` on
+`c96f8dd` (run record Sign-off runs, section Release 1.1 run): the release
+1.0 column from the release layout's sign-off and own checks, which gave
+release 1.0's figures again, and the release 1.1 column from the ECO's. SRAM
+timing rests on slow and fast views scaled from the kit's typical-only
+placeholder, and SRAM power on the stated 6 and 2 mW, so those figures, the
+IR drops and virus power among them, are estimates.
 
-| target | limit | release 1.0 | IR ECO, not signed off | by |
+| target | limit | release 1.0 | release 1.1 | by |
 |---|---|---|---|---|
 | setup slack, SS and FF with 5% OCV, both modes | >= 0 | +38.974 ps | +38.974 ps | sign-off `slack` |
-| hold slack, SS and FF, both modes | >= 0 | +10.150 ps | +10.128 ps | sign-off `slack` |
+| hold slack, SS and FF, both modes | >= 0; ECO goal >= +10.1 ps | +10.150 ps | +10.128 ps | sign-off `slack` |
 | SLVT share of cells | <= 28% | 8.02% | 8.02% | `make vt-share` |
-| static IR drop at 1.2 times virus power | <= 3% | 0.95% | - | sign-off `ir` |
-| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.75 / 4.56 mV | sign-off `ir`, `make eco-ir-aim` |
-| virus power | ECO goal <= 199.30 mW | 197.33 mW | - | sign-off `power` |
-| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% (8.16 / 72.40 mW) | `make power-report` |
-| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 ps FF | 19.8 ps SS, 20.8 ps FF | `make skew-report` |
-| core_clk skew, sign-off | <= 60 ps | 23.3 ps | - | sign-off `clocks` |
+| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | sign-off `ir` |
+| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.56 mV | sign-off `ir`, `make eco-ir-aim` |
+| virus power | ECO goal <= 199.30 mW | 197.33 mW | 197.37 mW | sign-off `power` |
+| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% | `make power-report` |
+| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 FF | 19.8 ps SS, 20.8 FF | `make skew-report` |
+| core_clk port skew over the port registers, func mode, sign-off | <= 40 ps | 11.1 ps | 11.8 ps | sign-off `clocks` |
 | router violations / global route overflow | 0 / ECO <= 21 | 0 / 25 | 0 / 19 | router log, `make eco-overflow` |
 | event to ACK, uncontended | <= 12 cycles | 11 | 11 | bench `+test=latency` |
 | same-connection interval | <= 2 cycles | 2 | 2 | bench `+test=same_connection` |
@@ -88,37 +86,34 @@ estimates.
 | cells (synthesized) | about 80,000 | 92,583 | 92,583 | sign-off `size` |
 | utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | 56.7% placed, 58.9% routed | `make utilization` |
 
-The ECO keeps release 1.0's netlist and cell places, so its bench figures,
-area, cell count and utilization are release 1.0's. Of the bench, its own
-checks ran the gate-level latency and reset tests (`make four-state`) and
-the scan shift test on the ECO's netlist, which passed; the throughput
-tests were not run on it.
+The ECO keeps release 1.0's netlist and cell places, so its area, cell
+count and utilization are release 1.0's. Sign-off's bench, coverage, mutant
+and gate-level checks ran on both levels; the bench figures are the RTL
+bench's. Of the project's own bench runs, the gate-level latency and reset
+tests (`make four-state`) and the scan shift test ran on both layouts.
 
 The release 1.0 overflow of 25 is its global route's final congestion
 report; 21 was the figure of an earlier layout, and the ECO is held to it.
 
 ## Status
 
-These are closed in release 1.0:
+These are closed in release 1.1:
 
+- the virus IR hot spots of release 1.0, cleared by the IR ECO to 4.59 mV on
+  VDD and 4.56 mV on VSS without giving back setup, and with hold above its
+  target of +10.1 ps
 - the outline, frozen with the RTL and held by the floorplan check
 - SRAM timing at SS and FF from scaled views, closed in both modes with no
   exception added (run record SRAM slow and fast views)
 - idle power, cut from 14.6% to 11.3% of sustained by registered root-gate
   enables (run record Closure with margin)
-- the virus IR map, with the bump array centred on the die and the worst
-  drop down from 1.07% to 0.79% at virus power
 - the hand-off views, the three reports and the integration notes
 
 These remain open or weak:
 
-- The IR ECO toward release 1.1 meets its drop aim on VSS (4.56 mV) but not
-  on VDD (4.75 mV, at the arbiter tree's second-level buffer in the spine),
-  and gives back 0.022 ps of hold against release 1.0 on the snoop's scan
-  shift path; its own sign-off passed, but the clean-checkout
-  `make signoff` of its commit has not been run (section Releases). The drop aim stands in
-  `signoff/pending` (`eco_ir_aim`) with what limits it (run record IR ECO
-  on the release 1.0 layout, section Trials).
+- Hold is 0.022 ps below release 1.0's, on the snoop's scan shift path,
+  where new metal crosses a `coh_clk` tree net on another layer; it meets
+  the ECO's goal of +10.1 ps.
 - SRAM figures are estimates. Real SRAM views need a new sign-off.
 - The locked limits plan 160,000 cells, twice the requirements' 80,000. The
   design meets either bar, and the item stands in `signoff/pending`.
@@ -130,10 +125,14 @@ These remain open or weak:
 - The scan check shifts patterns through every chain without timing, and no
   test patterns have been generated. Dynamic IR drop, current density and
   electromigration, the ECO's new straps among them, were not analysed.
-- The ECO's router moved 1,361 signal nets that its new metal crosses, and
+- The ECO's router moved 1,367 signal nets that its new metal crosses, and
   23 of the clock and scan data nets that the new metal keeps clear of; 56
-  clock nets changed load by up to 1.1 fF. Sign-off's slack check is the
-  measure of what that cost; no other analysis of it was made.
+  clock nets changed load by more than 0.1 fF, by up to 1.1 fF. Sign-off's
+  slack check is the measure of what that cost; no other analysis of it was
+  made.
+- The ECO's drops stand close to the aim: 4.59 mV on VDD at a bank 5 tree
+  buffer in the spine that no window of the ECO reaches, and 4.56 mV on VSS
+  in the receive strip's row.
 - `OPEN` compares the stored pointer by value, so the host must open at a
   sequence outside the span of pointers that the slot carried for the
   earlier connection (Interface specification, section Opening a
@@ -152,7 +151,7 @@ to `build/`, which may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: sign-off function checks with coverage and mutants, synthesis, equivalence, placement, the floorplan, slack and threshold checks with their fault cases, the IR ECO stage with its slack, router and overflow checks, and the early constraint checks; it ends with one "N passed, N failed" line |
+| `make test` | what CI runs: sign-off function checks with coverage and mutants, synthesis, equivalence, placement, the floorplan, slack and threshold checks with their fault cases, the IR ECO stage with its slack, router and overflow checks, the reports' layout check with its fault cases, and the early constraint checks; it ends with one "N passed, N failed" line |
 | `make bench` | the twelve testbench runs on the RTL, three of them with a directed review case after a core reset |
 | `make synth`, `make place`, `make final`, `make gds`, `make images` | the flow stage by stage; each stage reruns only when its inputs' content changes |
 | `make scan-sim`, `make four-state` | scan shift through every chain and the four-state run on the routed netlist |
@@ -162,6 +161,7 @@ to `build/`, which may be a link to a cache folder.
 | `make views`, `make eco-views` | the hand-off views of release 1.0 in `build/handoff/` and of the ECO's layout in `build/eco_handoff/`, with their checksums (`make view-checksums`, `make eco-view-checksums`) |
 | `make ir-spots` | the 20 worst cells of each rail from a sign-off run (`IR_RUN`), with what limits each, and a comparison with an earlier run (`SPOTS_BEFORE`) |
 | `make ir-map reports` | the IR maps and the three reports from a sign-off run (`SIGNOFF_RUN`, `IR_RUN`) |
+| `make eco-reports` | the ECO's IR maps and the three reports of release 1.1 from the ECO's sign-off run (`ECO_RUN`) and own checks |
 
 ## Documents
 
@@ -169,6 +169,6 @@ to `build/`, which may be a link to a cache folder.
 - [doc/interface.rst](doc/interface.rst): ports, descriptors, registers and the update rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [doc/virus_ir.rst](doc/virus_ir.rst), [doc/power.rst](doc/power.rst), [doc/slvt_share.rst](doc/slvt_share.rst): the virus IR, power and SLVT share reports of release 1.0
+- [doc/virus_ir.rst](doc/virus_ir.rst), [doc/power.rst](doc/power.rst), [doc/slvt_share.rst](doc/slvt_share.rst): the virus IR, power and SLVT share reports of release 1.1
 - [doc/release.rst](doc/release.rst): the release note
 - [runs/](runs/): the runs table and the records of the runs that decided something
