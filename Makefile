@@ -335,6 +335,28 @@ eco-reports: eco-ir-report
 	$(MAKE) --no-print-directory report-power report-slvt SIGNOFF_RUN=$(ECO_RUN) SIGNOFF_CONFIG=$(ECO_CONFIG) \
 		POWER_DIR=$(BUILD)/eco_power POWER_DEF=$(ECO_DIR)/final.def
 
+# QUICK-ACK ECO (RELEASE 1.2)
+# The RTL and bench change of release 1.2 stands as patches in eco/quickack,
+# applied here to copies of rtl/ and tb/; the frozen files stay as they are.
+QA_DIR ?= $(BUILD)/quickack
+QA_SRC := $(QA_DIR)/src
+QA_PATCHES := $(sort $(wildcard eco/quickack/*.patch))
+QA_DESIGN := eco/quickack/design.json
+QA_CONFIG := signoff/$(TOP)_quickack.toml
+
+.PHONY: qa-src
+
+qa-src: $(QA_SRC)/applied
+
+$(QA_SRC)/applied: $(call stamp,qa_src,$(QA_PATCHES) $(RTL_FILES) $(BENCH_FILES))
+	rm -rf $(QA_SRC)
+	mkdir -p $(QA_SRC)
+	cp -r rtl tb $(QA_SRC)/
+	for patch in $(QA_PATCHES); do \
+		patch -d $(QA_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
 # map must be drawn from the same run (make ir-map IR_RUN=...), which the IR
