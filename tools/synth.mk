@@ -7,6 +7,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # All three thresholds are offered. At high effort about 7% of the cells come out SLVT, which
 # leaves repair in layout most of the share that the limit of 28% allows.
 SYNTH_DIR ?= $(BUILD)/synth
+# Another synthesis (release 1.2's patched RTL) keeps a stamp of its own.
+SYNTH_STAMP ?= synth
 SYNTH_VT ?= RVT LVT SLVT
 SYNTH_THREADS := 8
 SYNTH_EFFORT ?= high
@@ -22,6 +24,8 @@ space := $(empty) $(empty)
 comma := ,
 
 RTL_FILES ?= rtl/oma_pkg.sv $(filter-out rtl/oma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL that synthesis and equivalence read; release 1.2 gives its patched copies.
+SYNTH_RTL ?= $(RTL_FILES)
 
 NLDM_DIR := $(PLATFORM_DIR)/lib/NLDM
 # The SRAMs are timed from their slow views, scaled from the kit's typical one.
@@ -45,12 +49,12 @@ $(SYNTH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_DIR)/oldmeldrum_ack.v: $(call stamp,synth,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)) $(SYNTH_DIR)/settings \
+$(SYNTH_DIR)/oldmeldrum_ack.v: $(call stamp,$(SYNTH_STAMP),tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL)) $(SYNTH_DIR)/settings \
 		$(addsuffix .sha,$(SYNTH_SRAM_VIEWS))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SRAM_VIEWS='$(SYNTH_SRAM_VIEWS)' SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_SETUP_RESERVE=$(SYNTH_SETUP_RESERVE) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(BANKS) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(BANKS) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
@@ -66,7 +70,7 @@ equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top oldmeldrum_ack $(addprefix --lib ,$(SYNTH_LIBS)) -G BANKS=$(BANKS) --ignore-assertions $(EQUIV_REF_FLAGS) \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(if $(EQUIV_ROUTED),python3 scripts/netlist_for_equivalence.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v,cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/$(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
