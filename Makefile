@@ -357,6 +357,103 @@ $(QA_SRC)/applied: $(call stamp,qa_src,$(QA_PATCHES) $(RTL_FILES) $(BENCH_FILES)
 	done
 	touch $@
 
+# The patched RTL is synthesized only as the reference of the equivalence
+# checks; the layout keeps release 1.1's netlist with the ECO's cells added.
+QA_RTL := $(addprefix $(QA_SRC)/,$(RTL_FILES))
+QA_SYNTH_ARGS := SYNTH_DIR=$(QA_DIR)/synth SYNTH_STAMP=qa_synth SYNTH_RTL="$(QA_RTL)"
+
+.PHONY: qa-synth
+
+qa-synth: qa-src
+	$(MAKE) --no-print-directory $(QA_SYNTH_ARGS) synth
+
+# The layout: release 1.1's routed database with the ECO's cells
+# (tools/eco.mk), its GDS and hand-off views, made as the earlier releases'.
+QA_VIEW_DIR ?= $(BUILD)/quickack/handoff
+QA_RUN ?= $(BUILD)/signoff/$(TOP)_quickack
+QA_SHARED_ARGS := PNR_DIR=$(QA_LAYOUT) DFT_NETLIST=$(QA_LAYOUT)/final.v DFT_CHAINS=$(QA_LAYOUT)/scan_chains.txt \
+	DFT_DIR=$(BUILD)/quickack/dft POWER_DIR=$(BUILD)/quickack/power SKEW_DIR=$(BUILD)/quickack/skew \
+	-o $(QA_LAYOUT)/final.def
+
+.PHONY: qa-gds qa-views qa-view-checksums qa-equiv qa-equiv-fault qa-frozen-except qa-frozen-except-check \
+	qa-frozen-except-fault qa-signoff qa-own qa-flow-slack qa-router-drc qa-overflow qa-ir-aim
+
+qa-gds: $(QA_LAYOUT)/final.gds
+
+ifneq ($(abspath $(PNR_DIR)),$(abspath $(QA_LAYOUT)))
+$(QA_LAYOUT)/final.gds: $(QA_LAYOUT)/final.def scripts/def2gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(QA_LAYOUT)/final.def GDS=$@ klayout -zz -r scripts/def2gds.py \
+		> $(QA_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(QA_LAYOUT)/gds.log; exit 1; }
+endif
+
+qa-views: $(QA_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory $(QA_SHARED_ARGS) VIEW_DIR=$(QA_VIEW_DIR) views
+
+qa-view-checksums: qa-views
+	$(MAKE) --no-print-directory $(QA_SHARED_ARGS) VIEW_DIR=$(QA_VIEW_DIR) view-checksums
+
+# EQUIVALENCE OF THE ECO
+# The ECO's netlist against the patched RTL with scan held off, through the
+# patched RTL's own synthesis. Release 1.1's netlist must fail the same
+# check, at the registers that the change names.
+QA_EQUIV_ARGS := $(QA_SYNTH_ARGS) EQUIV_ROUTED=1 EQUIV_REF_FLAGS='--remove-port scan_out'
+
+qa-equiv: qa-synth $(QA_LAYOUT)/final.def
+	$(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_DIR=$(QA_DIR)/equiv EQUIV_NETLIST=$(QA_LAYOUT)/final.v equiv
+
+qa-equiv-fault: qa-synth $(ECO_DIR)/final.def
+	@if $(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_DIR=$(QA_DIR)/equiv_release11 \
+		EQUIV_NETLIST=$(ECO_DIR)/final.v equiv > $(QA_DIR)/equiv_release11.log 2>&1; then \
+		echo "release 1.1's netlist passed as the patched RTL"; exit 1; fi
+	python3 scripts/equivalence_points.py $(QA_DIR)/equiv_release11/report.json --expect eco/quickack/changed_points.txt
+
+# FROZEN EXCEPTIONS
+# The sign-off configuration lists the ECO's cells and the fill taken out
+# under them by name; the list is written from the ECO's own lists, and the
+# check fails when the configuration and the layout differ.
+qa-frozen-except: $(QA_LAYOUT)/eco_cells.tsv
+	python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
+		--removed $(QA_LAYOUT)/eco_fill_removed.tsv --write
+
+qa-frozen-except-check: $(QA_LAYOUT)/eco_cells.tsv
+	python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
+		--removed $(QA_LAYOUT)/eco_fill_removed.tsv
+
+# A fill cell dropped from the removed list must make the check fail.
+qa-frozen-except-fault: $(QA_LAYOUT)/eco_cells.tsv
+	@mkdir -p $(QA_DIR)/faults
+	@head -n -1 $(QA_LAYOUT)/eco_fill_removed.tsv > $(QA_DIR)/faults/fill_removed_short.tsv
+	@if python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
+		--removed $(QA_DIR)/faults/fill_removed_short.tsv > $(QA_DIR)/faults/frozen_except.log 2>&1; then \
+		echo "the exception check passed a list that lacks a removed fill cell"; exit 1; fi
+	@cat $(QA_DIR)/faults/frozen_except.log
+	@echo "rejected as expected"
+
+# SIGN-OFF OF RELEASE 1.2
+QA_OWN := qa-flow-slack qa-router-drc qa-overflow qa-ir-aim qa-frozen-except-check qa-equiv
+QA_SHARED_OWN := scan-sim four-state vt-share skew-report power-report power-breakdown utilization
+
+qa-signoff: sram-power-views sram-corner-views qa-src qa-synth qa-gds qa-views
+	signoff run $(QA_CONFIG) -j $(SIGNOFF_JOBS) --record; \
+	status=$$?; $(MAKE) --no-print-directory qa-own || status=1; exit $$status
+
+qa-own:
+	status=0; scripts/run_checks.sh $(QA_OWN) || status=1; \
+	RUN_CHECKS_ARGS="$(QA_SHARED_ARGS)" scripts/run_checks.sh $(QA_SHARED_OWN) || status=1; exit $$status
+
+qa-flow-slack: $(QA_LAYOUT)/final.def
+	python3 scripts/check_stage_slack.py $(QA_LAYOUT)/final.log --stage quickack
+
+qa-router-drc: $(QA_LAYOUT)/final.def
+	python3 scripts/check_router_drc.py $(QA_LAYOUT)/eco.log
+
+qa-overflow: $(QA_LAYOUT)/final.def
+	python3 scripts/check_overflow.py $(QA_LAYOUT)/congestion.rpt --max $(ECO_OVERFLOW_MAX) \
+		--baseline $(PNR_DIR)/congestion.rpt
+
+qa-ir-aim:
+	$(IR_MAP) $(QA_RUN) --table $(BUILD)/ir/qa_hot_spots.txt --aim-mv $(ECO_IR_AIM_MV)
+
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
 # map must be drawn from the same run (make ir-map IR_RUN=...), which the IR
