@@ -305,15 +305,13 @@ eco-overflow-fault:
 		echo "$$name: rejected as expected"; \
 	done
 
-# The ECO's layout picture, and the spine window around the release's VDD peak
-# before and after, with the peak's two clock buffers marked.
+# The spine window around the release's VDD peak before and after, with the
+# peak's two clock buffers marked.
 ECO_PICTURE_WINDOW := 160 95 200 125
 ECO_PICTURE_MARKED := clkbuf_leaf_0__026090_ clkbuf_2_0__f__026090_
 
 .PHONY: eco-images
-eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.py scripts/layout_image.py
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/final.def IMAGE=doc/images/layout_eco.png \
-		klayout -zz -r scripts/layout_image.py > $(ECO_DIR)/image.log 2>&1 || { tail -n 20 $(ECO_DIR)/image.log; exit 1; }
+eco-images: $(ECO_DIR)/final.gds $(PNR_DIR)/final.gds scripts/eco_window_image.py
 	PLATFORM_DIR=$(PLATFORM_DIR) BEFORE_GDS=$(PNR_DIR)/final.gds AFTER_GDS=$(ECO_DIR)/final.gds \
 		BEFORE_DEF=$(PNR_DIR)/final.def AFTER_DEF=$(ECO_DIR)/final.def WINDOW="$(ECO_PICTURE_WINDOW)" \
 		MARKED="$(ECO_PICTURE_MARKED)" IMAGE=doc/images/eco_spine.png klayout -zz -r scripts/eco_window_image.py
@@ -356,6 +354,80 @@ $(QA_SRC)/applied: $(call stamp,qa_src,$(QA_PATCHES) $(RTL_FILES) $(BENCH_FILES)
 		patch -d $(QA_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	touch $@
+
+# LAYOUT PICTURES
+# Each layout folder holds final.def and final.gds. The pictures are drawn by
+# KLayout's Python module and the plotting package, both in the system Python.
+PICTURE_PYTHON ?= /usr/bin/python3
+PICTURE_LEFS := $(addprefix --lef ,$(PNR_LEFS))
+PICTURE_LAYOUT ?= $(PNR_DIR)
+PICTURE_NAME ?= release 1.0
+PICTURE_DIR ?= doc/images/release10
+
+.PHONY: layout-images release-images qa-images layout-images-fault
+
+layout-images:
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(PICTURE_LAYOUT) --name "$(PICTURE_NAME)" $(PICTURE_LEFS) \
+		--out $(PICTURE_DIR)
+
+release-images: gds eco-gds
+	$(MAKE) --no-print-directory layout-images PICTURE_LAYOUT=$(PNR_DIR) PICTURE_NAME="release 1.0" \
+		PICTURE_DIR=doc/images/release10
+	$(MAKE) --no-print-directory layout-images PICTURE_LAYOUT=$(ECO_DIR) PICTURE_NAME="release 1.1" \
+		PICTURE_DIR=doc/images/release11
+
+# Release 1.2 is drawn from QA_LAYOUT, which also holds eco_cells.tsv, with
+# windows around the added cells against release 1.1.
+QA_LAYOUT ?= $(QA_DIR)/layout
+QA_IMAGES ?= doc/images/release12
+
+qa-images:
+	$(MAKE) --no-print-directory layout-images PICTURE_LAYOUT=$(QA_LAYOUT) PICTURE_NAME="release 1.2" \
+		PICTURE_DIR=$(QA_IMAGES)
+	$(PICTURE_PYTHON) scripts/eco_cells_picture.py $(ECO_DIR) $(QA_LAYOUT) --before-name "release 1.1" \
+		--after-name "release 1.2" $(PICTURE_LEFS) --image $(QA_IMAGES)/eco_cells.png
+
+# Each case is name:message. A layout without its GDS, a DEF cut off in its
+# nets, a GDS that is not one, and cell lists with a wrong header, a cell
+# that the layout lacks and a cell at another place must each fail.
+PICTURE_FAULT_DIR := $(BUILD)/picture_faults
+PICTURE_FAULTS := no_gds:final.gds:.no.such.file cut_def:no.complete.NETS.section not_gds:cannot.read
+CELLS_FAULTS := bad_header:header.is.not unknown:is.not.in moved:not.a.SDFHx1_ASAP7_75t_R.at
+
+layout-images-fault: $(ECO_DIR)/final.gds
+	@rm -rf $(PICTURE_FAULT_DIR)
+	@for case in no_gds cut_def not_gds; do mkdir -p $(PICTURE_FAULT_DIR)/$$case; done
+	@ln -s $(abspath $(ECO_DIR)/final.def) $(PICTURE_FAULT_DIR)/no_gds/final.def
+	@head -n 1000000 $(ECO_DIR)/final.def > $(PICTURE_FAULT_DIR)/cut_def/final.def
+	@ln -s $(abspath $(ECO_DIR)/final.gds) $(PICTURE_FAULT_DIR)/cut_def/final.gds
+	@ln -s $(abspath $(ECO_DIR)/final.def) $(PICTURE_FAULT_DIR)/not_gds/final.def
+	@echo "not a stream file" > $(PICTURE_FAULT_DIR)/not_gds/final.gds
+	@for fault in $(PICTURE_FAULTS); do \
+		case=$${fault%%:*}; message=$${fault#*:}; \
+		if $(PICTURE_PYTHON) scripts/layout_picture.py $(PICTURE_FAULT_DIR)/$$case --name fault $(PICTURE_LEFS) \
+			--out $(PICTURE_FAULT_DIR)/$$case/images > $(PICTURE_FAULT_DIR)/$$case.log 2>&1; then \
+			echo "$$case: the picture was drawn from a broken layout"; exit 1; fi; \
+		grep -q "$$message" $(PICTURE_FAULT_DIR)/$$case.log \
+			|| { echo "$$case: the picture failed without '$$message'"; cat $(PICTURE_FAULT_DIR)/$$case.log; exit 1; }; \
+		test ! -e $(PICTURE_FAULT_DIR)/$$case/images/layout.png \
+			|| { echo "$$case: a picture was left behind"; exit 1; }; \
+		echo "$$case: rejected as expected ($$(tail -n 1 $(PICTURE_FAULT_DIR)/$$case.log))"; \
+	done
+	@for fault in $(CELLS_FAULTS); do \
+		case=$${fault%%:*}; message=$${fault#*:}; \
+		mkdir -p $(PICTURE_FAULT_DIR)/cells_$$case; \
+		ln -s $(abspath $(ECO_DIR)/final.def) $(abspath $(ECO_DIR)/final.gds) $(PICTURE_FAULT_DIR)/cells_$$case/; \
+		cp tests/cases/eco_cells_$$case.tsv $(PICTURE_FAULT_DIR)/cells_$$case/eco_cells.tsv; \
+		if $(PICTURE_PYTHON) scripts/eco_cells_picture.py $(ECO_DIR) $(PICTURE_FAULT_DIR)/cells_$$case \
+			--before-name before --after-name after $(PICTURE_LEFS) --image $(PICTURE_FAULT_DIR)/cells_$$case.png \
+			> $(PICTURE_FAULT_DIR)/cells_$$case.log 2>&1; then \
+			echo "cells_$$case: the windows were drawn from a broken cell list"; exit 1; fi; \
+		grep -q "$$message" $(PICTURE_FAULT_DIR)/cells_$$case.log \
+			|| { echo "cells_$$case: the windows failed without '$$message'"; \
+				cat $(PICTURE_FAULT_DIR)/cells_$$case.log; exit 1; }; \
+		test ! -e $(PICTURE_FAULT_DIR)/cells_$$case.png || { echo "cells_$$case: a picture was left behind"; exit 1; }; \
+		echo "cells_$$case: rejected as expected ($$(tail -n 1 $(PICTURE_FAULT_DIR)/cells_$$case.log))"; \
+	done
 
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
@@ -425,7 +497,7 @@ CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_fault
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
               sram-corner-views-fault ir-map-fault ir-spots-fault pin-table-fault \
               eco-final eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault \
-              report-layout-fault
+              report-layout-fault layout-images-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)
