@@ -8,11 +8,6 @@ import sys
 from pathlib import Path
 
 import numpy as np
-import matplotlib
-
-matplotlib.use("Agg")
-import matplotlib.pyplot as plt  # noqa: E402
-from matplotlib.patches import Rectangle  # noqa: E402
 
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BIN_SIZE = 1.0  # um, one map pixel
@@ -237,7 +232,17 @@ def drop_grid(points, drops, die):
     return grid
 
 
+# The plotting package is imported here alone, so that the table and the aim
+# check run where it is not installed.
 def draw(path, rail, grid, die, macros, pads, worst, supply, limit_mv):
+    try:
+        import matplotlib
+    except ImportError:
+        sys.exit(f"ir_map: {sys.executable} has no matplotlib to draw {path}")
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+    from matplotlib.patches import Rectangle
+
     figure, axes = plt.subplots(figsize=(8.0, 5.4), dpi=100)
     colours = plt.get_cmap("inferno").copy()
     colours.set_bad("#d8d8d8")
