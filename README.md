@@ -10,12 +10,13 @@ consumption pointer, and each open request is answered on the same output.
 It runs at 1.25 GHz and is built flat in ASAP7 with 24 SRAM macros. The chip
 carries two instances.
 
-![Routed block](doc/images/layout.png)
+![Routed layout of release 1.1](doc/images/release11/layout_small.png)
 
-The picture shows the routed block of release 1.0 (commit `b743c9e`, `make
-images`): the eight bank tiles in two tiers, each tile two 256x128 context
-SRAMs around its logic column with the 256x34 deadline SRAM at the spine
-end, and the 35 bump pads in red.
+The picture shows the routed layout of release 1.1: the eight bank tiles in
+two tiers, each tile two 256x128 context SRAMs around its logic column with
+the 256x34 deadline SRAM at the spine end, the logic cells in blue with the
+clock buffers and gates in orange, fill and decap in light grey, the M5, M6
+and M7 supply straps and the 35 bump pads.
 
 ## Releases
 
@@ -44,11 +45,8 @@ clean checkout (28 checks). Its inputs are unchanged, and `make final`,
 `make gds` and `make views` still rebuild its layout with the checksums in
 the release note.
 
-![Routed ECO layout](doc/images/layout_eco.png)
-
-The ECO's layout (`make eco-images`, from the layout of `c96f8dd`) looks as
-release 1.0's does at this scale; the window below shows what the ECO
-changed in the spine.
+The ECO's layout looks as release 1.0's does at full size (Layout pictures
+below); the window below shows what the ECO changed in the spine.
 
 ![Spine window before and after the IR ECO](doc/images/eco_spine.png)
 
@@ -56,6 +54,31 @@ The spine at x = 160 to 200 um, y = 95 to 125 um in release 1.0 (left) and
 after the ECO (right): supply straps on M5 (blue) and M6 (green), cells as
 outlines, and the arbiter tree's second-level buffer and first leaf, the
 release's VDD peak, in red; the new VDD piece runs through the buffer.
+
+## Layout pictures
+
+`make release-images` draws both releases from their rebuilt layouts in
+`build/pnr` and `build/eco`, and the pictures below come from layouts whose
+GDS checksums are those of the release note. Each title names the layout
+folder and the first 12 digits of its GDS checksum.
+
+| release | layout folder | GDS sha256 | layout | routing density |
+|---|---|---|---|---|
+| 1.0 | `build/pnr` | `7e61dc73739b` | [layout](doc/images/release10/layout.png) | [routing](doc/images/release10/routing.png) |
+| 1.1 | `build/eco` | `5df9a4258d52` | [layout](doc/images/release11/layout.png) | [routing](doc/images/release11/routing.png) |
+
+The layout is drawn by KLayout from the DEF's cells and macros and the GDS's
+M5 to M7 straps (shapes at least 0.1 um wide). The density map divides the
+routed signal wire length on M2 to M7 in each 2 um bin by the track length
+of those layers in the bin. The spine and the logic columns reach about 40%,
+and the SRAMs carry almost no signal wires.
+
+`make qa-images` draws release 1.2 from `build/quickack/layout` (`QA_LAYOUT`)
+into `doc/images/release12`: the same two pictures, and a grid of windows
+around the cells listed in the layout's `eco_cells.tsv`, each window in
+release 1.1 beside release 1.2 with the added cells in red. Release 1.2 has
+no layout yet, so no picture of it is committed. `make layout-images-fault`
+shows that a missing or cut layout and a wrong cell list fail.
 
 ## Targets and results
 
@@ -154,9 +177,10 @@ to `build/`, which may be a link to a cache folder.
 | `make test` | what CI runs: sign-off function checks with coverage and mutants, synthesis, equivalence, placement, the floorplan, slack and threshold checks with their fault cases, the IR ECO stage with its slack, router and overflow checks, the reports' layout check with its fault cases, and the early constraint checks; it ends with one "N passed, N failed" line |
 | `make bench` | the twelve testbench runs on the RTL, three of them with a directed review case after a core reset |
 | `make synth`, `make place`, `make final`, `make gds`, `make images` | the flow stage by stage; each stage reruns only when its inputs' content changes |
+| `make release-images`, `make qa-images` | the layout and routing density pictures of releases 1.0 and 1.1, and of release 1.2 with windows around its added cells (`make layout-images PICTURE_LAYOUT=...` for any layout folder) |
 | `make scan-sim`, `make four-state` | scan shift through every chain and the four-state run on the routed netlist |
 | `make signoff` | the whole sign-off of release 1.0's layout and then of the ECO's, each recorded in `runs/signoff.csv` and followed by the own checks |
-| `make eco-final`, `make eco-gds`, `make eco-images` | the IR ECO on the routed release 1.0 layout, in `build/eco/`, its GDS and pictures |
+| `make eco-final`, `make eco-gds`, `make eco-images` | the IR ECO on the routed release 1.0 layout, in `build/eco/`, its GDS and the spine window |
 | `make eco-signoff` | the ECO's sign-off (`signoff/oldmeldrum_ack_eco.toml`) and its own checks, the 4.6 mV drop aim among them |
 | `make views`, `make eco-views` | the hand-off views of release 1.0 in `build/handoff/` and of the ECO's layout in `build/eco_handoff/`, with their checksums (`make view-checksums`, `make eco-view-checksums`) |
 | `make ir-spots` | the 20 worst cells of each rail from a sign-off run (`IR_RUN`), with what limits each, and a comparison with an earlier run (`SPOTS_BEFORE`) |
