@@ -168,9 +168,33 @@ layout of `664abf8` as its reason.
 
 ## Building
 
-The build needs the installed EDA tools listed in [tools/README.rst](tools/README.rst)
-and the sign-off command `signoff`, which is the project's sign-off. Results go
-to `build/`, which may be a link to a cache folder.
+The build needs the installed EDA tools listed in [tools/README.rst](tools/README.rst),
+KLayout 0.30.8 with its Python module, and the sign-off command `signoff`,
+which is the project's sign-off. Results go to `build/`, which may be a link
+to a cache folder.
+
+`make signoff`, the report targets (`make ir-map reports`, `make
+eco-reports`) and `make test` also need these Debian packages, which
+`.ci/run` installs too:
+
+    apt-get install make python3 python3-numpy python3-matplotlib bc tcl git
+
+| package | used by |
+|---|---|
+| `make` | every target |
+| `python3` (3.11 or later) | the project's scripts, with the standard library only, `tomllib` among it |
+| `python3-numpy` | the IR map and hot-spot list (`scripts/ir_map.py`, `scripts/ir_spots.py`) |
+| `python3-matplotlib` | drawing the IR maps and the layout pictures |
+| `bc` | the run times printed by the simulator rules |
+| `tcl` | `tclsh`, with which the floorplan check reads the flow settings |
+| `git` | the commit that each report names |
+
+The IR map and the pictures run with the system Python (`IR_PYTHON` and
+`PICTURE_PYTHON`, both `/usr/bin/python3`), which holds the plotting package
+and KLayout's module. The IR map's table and the ECO's drop-aim check
+(`make eco-ir-aim`) import no plotting package and run with either.
+Shell tools from Debian's base system (coreutils, grep, sed, awk,
+diffutils, findutils) are not listed.
 
 | command | what it does |
 |---|---|
