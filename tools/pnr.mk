@@ -68,7 +68,7 @@ check_floorplan_faults: $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
 	done
 
 # PICTURES
-# The routed picture is the one in the README (doc/images/layout.png).
+# Working pictures in the build folder. The README's come from make release-images.
 $(PNR_DIR)/placed.png: $(PNR_DIR)/place.def scripts/layout_image.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/place.def IMAGE=$@ klayout -zz -r scripts/layout_image.py \
 		> $(PNR_DIR)/image.log 2>&1 || { tail -n 20 $(PNR_DIR)/image.log; exit 1; }
