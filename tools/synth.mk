@@ -101,3 +101,33 @@ equiv: $(EQUIV_NETLIST)
 equiv-final: $(BUILD)/pnr/final.def
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(SYNTH_DIR)/equiv_final EQUIV_NETLIST=$(BUILD)/pnr/final.v \
 		EQUIV_ROUTED=1 EQUIV_REF_FLAGS='--remove-port scan_out'
+
+# NETLIST AGAINST NETLIST
+# A routed netlist against a synthesized one, register by register: both lose
+# their scan outputs and physical cells, scan_en is held at 0, and registers
+# pair by name. Release 1.2's ECO netlist is proved against the patched RTL's
+# own synthesis this way, and that synthesis against the patched RTL by equiv.
+EQUIV_GOLDEN_NETLIST ?= $(SYNTH_DIR)/oldmeldrum_ack.v
+EQUIV_PAIRED_DIR ?= $(SYNTH_DIR)/equiv_paired
+
+.PHONY: equiv-paired
+equiv-paired: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_PAIRED_DIR)
+	mkdir -p $(EQUIV_PAIRED_DIR)/in
+	python3 scripts/netlist_for_equivalence.py $(EQUIV_GOLDEN_NETLIST) $(EQUIV_PAIRED_DIR)/in/golden.v
+	python3 scripts/netlist_for_equivalence.py $(EQUIV_NETLIST) $(EQUIV_PAIRED_DIR)/in/candidate.v
+	{ echo "input_paths: [in/golden.v, in/candidate.v]"; \
+	  echo "verilog_design1_top: oldmeldrum_ack"; \
+	  echo "verilog_design2_top: oldmeldrum_ack"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [core_clk, coh_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "max_reported_differences: 400"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_PAIRED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PAIRED_DIR)) && eqcheck --config job.yaml
