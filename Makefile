@@ -373,7 +373,7 @@ QA_SHARED_ARGS := PNR_DIR=$(QA_LAYOUT) DFT_NETLIST=$(QA_LAYOUT)/final.v DFT_CHAI
 	DFT_DIR=$(BUILD)/quickack/dft POWER_DIR=$(BUILD)/quickack/power SKEW_DIR=$(BUILD)/quickack/skew \
 	-o $(QA_LAYOUT)/final.def
 
-.PHONY: qa-gds qa-views qa-view-checksums qa-equiv qa-equiv-fault qa-frozen-except qa-frozen-except-check \
+.PHONY: qa-gds qa-views qa-view-checksums qa-equiv qa-equiv-fault qa-equiv-points-fault qa-frozen-except qa-frozen-except-check \
 	qa-frozen-except-fault qa-signoff qa-own qa-flow-slack qa-router-drc qa-overflow qa-ir-aim
 
 qa-gds: $(QA_LAYOUT)/final.gds
@@ -391,19 +391,31 @@ qa-view-checksums: qa-views
 	$(MAKE) --no-print-directory $(QA_SHARED_ARGS) VIEW_DIR=$(QA_VIEW_DIR) view-checksums
 
 # EQUIVALENCE OF THE ECO
-# The ECO's netlist against the patched RTL with scan held off, through the
-# patched RTL's own synthesis. Release 1.1's netlist must fail the same
-# check, at the registers that the change names.
-QA_EQUIV_ARGS := $(QA_SYNTH_ARGS) EQUIV_ROUTED=1 EQUIV_REF_FLAGS='--remove-port scan_out'
+# The patched RTL's own synthesis is proved against the patched RTL, and the
+# ECO's routed netlist against that synthesis register by register, both with
+# scan held off. Release 1.1's netlist must fail the second check, and only at
+# the registers that the change names (eco/quickack/changed_points.txt).
+QA_EQUIV_ARGS := $(QA_SYNTH_ARGS) EQUIV_GOLDEN_NETLIST=$(QA_DIR)/synth/oldmeldrum_ack.v
 
 qa-equiv: qa-synth $(QA_LAYOUT)/final.def
-	$(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_DIR=$(QA_DIR)/equiv EQUIV_NETLIST=$(QA_LAYOUT)/final.v equiv
+	$(MAKE) --no-print-directory $(QA_SYNTH_ARGS) EQUIV_DIR=$(QA_DIR)/equiv equiv
+	$(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_PAIRED_DIR=$(QA_DIR)/equiv_eco \
+		EQUIV_NETLIST=$(QA_LAYOUT)/final.v equiv-paired
 
 qa-equiv-fault: qa-synth $(ECO_DIR)/final.def
-	@if $(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_DIR=$(QA_DIR)/equiv_release11 \
-		EQUIV_NETLIST=$(ECO_DIR)/final.v equiv > $(QA_DIR)/equiv_release11.log 2>&1; then \
+	@if $(MAKE) --no-print-directory $(QA_EQUIV_ARGS) EQUIV_PAIRED_DIR=$(QA_DIR)/equiv_release11 \
+		EQUIV_NETLIST=$(ECO_DIR)/final.v equiv-paired > $(QA_DIR)/equiv_release11.log 2>&1; then \
 		echo "release 1.1's netlist passed as the patched RTL"; exit 1; fi
 	python3 scripts/equivalence_points.py $(QA_DIR)/equiv_release11/report.json --expect eco/quickack/changed_points.txt
+
+# The ECO's own report, a pass, must be refused as a showing of the change.
+qa-equiv-points-fault:
+	@if python3 scripts/equivalence_points.py $(QA_DIR)/equiv_eco/report.json --expect eco/quickack/changed_points.txt \
+		> $(QA_DIR)/equiv_points_fault.log 2>&1; then \
+		echo "the point list took a passing check"; exit 1; fi
+	@grep -q "the check passed" $(QA_DIR)/equiv_points_fault.log \
+		|| { echo "the point list failed for another reason"; cat $(QA_DIR)/equiv_points_fault.log; exit 1; }
+	@echo "rejected as expected"
 
 # FROZEN EXCEPTIONS
 # The sign-off configuration lists the ECO's cells and the fill taken out

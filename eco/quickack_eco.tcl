@@ -206,19 +206,36 @@ set gates [move_loads $group_enable $group_enable_new [list [[driver $group_enab
 utl::info FLW 100 "Quick-ACK ECO: the copy's compare joins the enable of $gates clock gates."
 
 # SPINE BUFFERS
-# Planned before the banks' cells, which take the copy's complement from the
-# buffer of their half.
+# The copy's complement goes from a root buffer beside the copy to one buffer
+# for each quarter of the die, and from there to each bank's inverter. The
+# quarters are split at the core clock's first trunk, which runs from the
+# root clock buffer to its one load up the middle of the south half.
 set spine_root [cell BUFx4_ASAP7_75t_R spine_root [list A $bank_quickack_n]]
-set spine_north [cell BUFx4_ASAP7_75t_R spine_north [list A $spine_root]]
-set spine_south [cell BUFx4_ASAP7_75t_R spine_south [list A $spine_root]]
+set spine_branches [dict create]
+
+set clock_root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set trunk_ends [list $clock_root]
+foreach iterm [[[$clock_root findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lappend trunk_ends [$iterm getInst]
+  }
+}
+set trunk_x [lindex [[lindex $trunk_ends 0] getLocation] 0]
+set trunk_top [tcl::mathfunc::max {*}[lmap end $trunk_ends {lindex [$end getLocation] 1}]]
+
+proc spine_branch {quarter} {
+  if {![dict exists $::spine_branches $quarter]} {
+    dict set ::spine_branches $quarter [cell BUFx4_ASAP7_75t_R spine_$quarter [list A $::spine_root]]
+  }
+  return [dict get $::spine_branches $quarter]
+}
 
 # BANKS
 # With the copy set, an in-order segment that would arm (kill = quickack &
-# data_arm) is sent instead: data_send takes kill, data_arm and dl_write drop
-# it, so the deadline row passes unchanged, and c1_len_ge_mss is forced, so an
-# armed segment of any length is sent. The deadline row's new entry keeps the
-# old data_arm, since dl_write is low whenever the two differ. Each gate joins
-# its path last, as one cell where the polarities allow.
+# data_arm) is sent at once: data_send takes kill, and C2 sends rather than
+# arms. C1 still writes the armed entry into the deadline row, and write-back
+# clears its valid bit when the update was written and sent but not armed.
+# c1_len_ge_mss is forced, so an armed segment of any length is sent.
 proc chain_of {register} {
   set chain {}
   set net [net_of $register D]
@@ -237,50 +254,19 @@ proc chain_of {register} {
   return $chain
 }
 
-proc with_polarity {chain wanted} {
-  foreach entry $chain {
-    if {[lindex $entry 1] == $wanted} {
-      return [lindex $entry 0]
-    }
-  }
-  return {}
-}
-
 set anchors [dict create]
-set spine_nets [list [$spine_root getName] [$spine_north getName] [$spine_south getName]]
 for {set bank 0} {$bank < 8} {incr bank} {
   set prefix "bank_gen\[$bank\].u_bank"
 
-  # The bank's half of the die, against the row of the copy
-  set bank_y [lindex [[inst "$prefix.c2_data_arm\$_DFF_P_"] getLocation] 1]
+  # The bank's quarter, against the row of the copy and the clock trunk
+  lassign [[inst "$prefix.c2_data_arm\$_DFF_P_"] getLocation] bank_x bank_y
   set copy_y [lindex [[inst {bank_mss[0]$_DFFE_PP_}] getLocation] 1]
-  set spine [expr {$bank_y > $copy_y ? $spine_north : $spine_south}]
+  set spine [spine_branch [expr {$bank_y > $copy_y ? "north" : "south"}]_[expr {$bank_x < $trunk_x ? "west" : "east"}]]
   set quick [cell INVx2_ASAP7_75t_R bank${bank}_quickack [list A $spine]]
-  set quick_n [cell INVx1_ASAP7_75t_R bank${bank}_quickack_n [list A $quick]]
 
-  set arm_chain [chain_of "$prefix.c2_data_arm\$_DFF_P_"]
-  set arm [with_polarity $arm_chain 1]
-  set arm_n [with_polarity $arm_chain 0]
-  set write_chain [chain_of "$prefix.c2_dl_write\$_DFF_P_"]
-  lassign [lindex $write_chain end] write write_polarity
-
-  # dl_write, data_send and the length compare end near the clock, so their
-  # gates are SLVT cells beside their drivers; dl_write's has double drive for
-  # the deadline row's selects.
-  if {$write_polarity == 0} {
-    set write_new [cell AO21x2_ASAP7_75t_SL bank${bank}_write [list A1 $quick A2 $arm B $write]]
-  } elseif {$arm_n ne ""} {
-    set write_new [cell OA21x2_ASAP7_75t_SL bank${bank}_write [list A1 $quick_n A2 $arm_n B $write]]
-  } else {
-    set keep [cell NAND2x1_ASAP7_75t_R bank${bank}_keep [list A $quick B $arm]]
-    set write_new [cell AND2x4_ASAP7_75t_SL bank${bank}_write [list A $write B $keep]]
-  }
-  move_loads $write $write_new [list [[driver $write_new] getInst]]
-  dict set anchors [[driver $write_new] getInst] [[driver $write] getInst]
-
-  set arm_new [cell AND2x2_ASAP7_75t_R bank${bank}_arm [list A $arm B $quick_n]]
-  move_pin "$prefix.c2_data_arm\$_DFF_P_" D $arm_new
-
+  # data_send ends near the clock, so its gate is an SLVT cell beside the
+  # driver of its D pin
+  set arm [net_of "$prefix.c2_data_arm\$_DFF_P_" D]
   set send [net_of "$prefix.c2_data_send\$_DFF_P_" D]
   set send_new [cell AO21x2_ASAP7_75t_SL bank${bank}_send [list A1 $quick A2 $arm B $send]]
   move_pin "$prefix.c2_data_send\$_DFF_P_" D $send_new
@@ -291,11 +277,44 @@ for {set bank 0} {$bank < 8} {incr bank} {
   move_pin "$prefix.c1_len_ge_mss\$_DFF_P_" D $length_new
   dict set anchors [[driver $length_new] getInst] [[driver $length] getInst]
 
-  utl::info FLW 101 [format "Quick-ACK ECO: bank %d data_arm from %s, dl_write gated at %s (%s)." $bank \
-    [$arm getName] [$write getName] [expr {$write_polarity ? "true" : "complement"}]]
+  # Write-back: quick_clear = c2_valid & c2_dl_write & c2_data_send & !c2_dack[1],
+  # from the registers' complemented outputs; the valid bit of the row half
+  # that c2_index[8] names is cleared as wb_dl loads
+  set written [cell NOR3x1_ASAP7_75t_R bank${bank}_written [list \
+    A [net_of "$prefix.c2_valid\$_DFF_P_" QN] B [net_of "$prefix.c2_dl_write\$_DFF_P_" QN] \
+    C [net_of "$prefix.c2_data_send\$_DFF_P_" QN]]]
+  set keep_entry [cell NAND2x1_ASAP7_75t_R bank${bank}_keep_entry [list A $written B [net_of "$prefix.c2_dack\[1\]\$_DFF_P_" QN]]]
+  set upper_n [net_of "$prefix.c2_index\[8\]\$_DFF_P_" QN]
+  set upper [cell INVx1_ASAP7_75t_R bank${bank}_upper [list A $upper_n]]
+  foreach {bit half} [list 16 $upper 33 $upper_n] {
+    set register "$prefix.wb_dl\[$bit\]\$_DFFE_PP_"
+    set load [net_of $register D]
+    set load_new [cell OA21x2_ASAP7_75t_R bank${bank}_valid$bit [list A1 $keep_entry A2 $half B $load]]
+    move_pin $register D $load_new
+  }
+
+  utl::info FLW 101 [format "Quick-ACK ECO: bank %d data_arm read at %s, data_send at %s." $bank \
+    [$arm getName] [$send getName]]
 }
 
 utl::info FLW 102 "Quick-ACK ECO: [llength $added] cells added."
+
+# REPAIR OUTSIDE THE NEW CELLS
+# The two new clock sinks and the new wires beside bank 4's clock tree move
+# its arrivals by femtoseconds, and release 1.1's worst setup path (bank 4,
+# c1_ctx_b to c2_free[19], +38.974 ps) came out 0.001 ps short of it. The
+# path's last gate, which drives that register alone, takes its SLVT flavour
+# in place; the footprint and pins are the same, so its routes stay.
+set repaired [driver [net_of {bank_gen[4].u_bank.c2_free[19]$_DFF_P_} D]]
+set repaired_master [master_of $repaired]
+set faster [$db findMaster [regsub {_ASAP7_75t_[RL]$} $repaired_master _ASAP7_75t_SL]]
+if {$faster eq "NULL" || $faster eq [[$repaired getInst] getMaster]} {
+  utl::error FLW 111 "Quick-ACK ECO: no SLVT flavour of $repaired_master."
+}
+[$repaired getInst] swapMaster $faster
+utl::info FLW 112 "Quick-ACK ECO: [[$repaired getInst] getName] swapped from $repaired_master to [$faster getName]."
+
+set spine_nets [lmap net [concat [list $spine_root] [dict values $spine_branches]] {$net getName}]
 
 # PLACEMENT
 # A new cell goes to the nearest stretch of a row that holds only fill and
@@ -437,9 +456,11 @@ proc centre_of {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-# The spine buffers go last: the root beside the copy, each half's buffer
-# halfway between the root and its banks' inverters.
-set spine_cells [lmap net [list $spine_root $spine_north $spine_south] {[driver $net] getInst}]
+# The spine buffers go last: the root beside the copy, each quarter's buffer
+# halfway between the root and its banks' inverters. A quarter whose banks
+# lie across the clock trunk from the copy has its buffer beyond the trunk's
+# upper end, so that no branch crosses the trunk and couples to it.
+set spine_cells [lmap net [concat [list $spine_root] [dict values $spine_branches]] {[driver $net] getInst}]
 set pending [lmap cell $added {if {$cell in $spine_cells} continue; set cell}]
 set places [dict create]
 while {[llength $pending] > 0} {
@@ -464,16 +485,25 @@ while {[llength $pending] > 0} {
 }
 
 lassign [centre_of [list $bank_flop]] copy_x copy_y
-lassign $spine_cells root_cell north_cell south_cell
+set root_cell [lindex $spine_cells 0]
 dict set places [$root_cell getName] [place_near $root_cell $copy_x $copy_y]
-foreach {half_cell half_net} [list $north_cell $spine_north $south_cell $spine_south] {
-  set loads [lmap iterm [$half_net getITerms] {
+dict for {quarter branch_net} $spine_branches {
+  set branch_cell [[driver $branch_net] getInst]
+  set loads [lmap iterm [$branch_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     $iterm getInst
   }]
   lassign [centre_of $loads] loads_x loads_y
-  dict set places [$half_cell getName] \
-    [place_near $half_cell [expr {($loads_x + $copy_x) / 2.0}] [expr {($loads_y + $copy_y) / 2.0}]]
+  set target_x [expr {($loads_x + $copy_x) / 2.0}]
+  set target_y [expr {($loads_y + $copy_y) / 2.0}]
+  if {($loads_x - $trunk_x) * ($copy_x - $trunk_x) < 0 && $loads_y < $trunk_top} {
+    set side [expr {$loads_x > $trunk_x ? 1 : -1}]
+    set target_x [expr {$side > 0 ? max($target_x, $trunk_x + [um 6.0]) : min($target_x, $trunk_x - [um 6.0])}]
+    set target_y [expr {max($target_y, $trunk_top + [um 6.0])}]
+  }
+  dict set places [$branch_cell getName] [place_near $branch_cell $target_x $target_y]
+  utl::info FLW 109 [format "Quick-ACK ECO: %s at (%.3f, %.3f), %.2f um from its aim." \
+    [$branch_cell getName] {*}[dict get $places [$branch_cell getName]]]
 }
 
 # SCAN

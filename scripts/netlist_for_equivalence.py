@@ -14,7 +14,7 @@ header = text[:header_end]
 if "scan_out" not in header:
     sys.exit("error: no scan_out port in the netlist header")
 header = re.sub(r"\n\s*scan_out,", "", header)
-header = re.sub(r",\s*\n\s*scan_out\s*$", "", header)
+header = re.sub(r",\s*scan_out\s*$", "", header)
 body = text[header_end:]
 body, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out;", "wire [15:0] scan_out;", body, count=1)
 if count != 1:

@@ -1,6 +1,6 @@
 diff -ru a/rtl/bank.sv b/rtl/bank.sv
 --- a/rtl/bank.sv	2026-12-24 16:07:48.529170927 +0000
-+++ b/rtl/bank.sv	2026-12-24 16:07:53.207010341 +0000
++++ b/rtl/bank.sv	2026-12-24 17:23:19.817003497 +0000
 @@ -14,6 +14,7 @@
    input  logic [15:0]  now_tick,
    input  logic [15:0]  mss,
@@ -26,21 +26,42 @@ diff -ru a/rtl/bank.sv b/rtl/bank.sv
    logic timer_expired;
    logic timer_send;
    logic pointer_take;
-@@ -533,9 +535,12 @@
+@@ -533,8 +535,12 @@
    assign advance_full = data_live && window_open && !c1_len_zero && start_not_after && last_inside;
    assign advance_trim = data_live && window_open && !c1_len_zero && start_zero && !last_inside;
    assign in_order = advance_full && start_zero;
-+  // With quickack set, an in-order segment that would arm is sent at once. The
-+  // term joins data_send and data_arm last, off the free-space cone.
++  // With quickack set, an in-order segment that would arm is sent at once.
++  // The term joins data_send last, off the free-space cone; the send wins
++  // over the arm in C2, and write-back clears the entry's valid bit.
 +  assign quick_send = quickack && in_order && !armed;
    assign ts_take = data_live && acceptable && start_not_after && !armed && !ts_older;
 -  assign data_send = data_live && !(acceptable && c1_len_zero) && (!in_order || (armed && c1_len_ge_mss));
--  assign data_arm = in_order && !armed;
 +  assign data_send = data_live && !(acceptable && c1_len_zero) && (!in_order || (armed && c1_len_ge_mss)) || quick_send;
-+  assign data_arm = in_order && !armed && !quickack;
+   assign data_arm = in_order && !armed;
    assign timer_expired = c1_kind.timer && entry.valid && entry_due;
    assign timer_send = timer_expired && armed;
-   assign pointer_take = c1_kind.pointer && !(context_open && pointer_stale);
+@@ -740,6 +746,12 @@
+ 
+   // WRITE-BACK
+   // Loaded at the end of an odd cycle and written to the SRAMs in the next odd cycle.
++  // A segment that quickack sent at once (written, sent and not armed) carries
++  // the armed entry of C1, and write-back stores it invalid.
++  logic quick_clear;
++
++  assign quick_clear = c2_dl_write && c2_data_send && !c2_dack[1];
++
+   always_ff @(posedge gated_clk) begin
+     if (rst)
+       wb_valid <= 1'b0;
+@@ -754,7 +766,7 @@
+       wb_dl_hold <= c2_dl_hold;
+       wb_dl_write <= c2_dl_write;
+       wb_ctx <= {c2_rcv_nxt, c2_consumed, c2_ts_recent, final_rcv_wnd, c2_buf_log2, c2_wscale, final_dack};
+-      wb_dl <= c2_dl;
++      wb_dl <= c2_dl & ~{quick_clear && c2_index[8], 16'd0, quick_clear && !c2_index[8], 16'd0};
+     end
+   end
+ 
 diff -ru a/rtl/oldmeldrum_ack.sv b/rtl/oldmeldrum_ack.sv
 --- a/rtl/oldmeldrum_ack.sv	2026-12-24 16:07:48.529477982 +0000
 +++ b/rtl/oldmeldrum_ack.sv	2026-12-24 16:07:53.205118155 +0000
