@@ -28,6 +28,7 @@ help:
 	@echo "make eco-signoff      the ECO's sign-off and own checks"
 	@echo "make signoff          the whole sign-off of the release layout and of the ECO"
 	@echo "make eco-reports      the IR maps and three reports of release 1.1 from the ECO's sign-off run"
+	@echo "make qa-bench         testbench runs of release 1.2 on the patched copies (BANKS=4 for four banks)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so stages
@@ -344,7 +345,7 @@ QA_PATCHES := $(sort $(wildcard eco/quickack/*.patch))
 QA_DESIGN := eco/quickack/design.json
 QA_CONFIG := signoff/$(TOP)_quickack.toml
 
-.PHONY: qa-src
+.PHONY: qa-src qa-bench qa-bench-verilator
 
 qa-src: $(QA_SRC)/applied
 
@@ -356,6 +357,16 @@ $(QA_SRC)/applied: $(call stamp,qa_src,$(QA_PATCHES) $(RTL_FILES) $(BENCH_FILES)
 		patch -d $(QA_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	touch $@
+
+# Every run of the release's design file on the patched copies, with the
+# simulator and with Verilator as sign-off builds it.
+QA_SIM_ARGS := DESIGN_JSON=$(QA_DESIGN) SIM_DIR=$(QA_DIR)/sim
+
+qa-bench: qa-src
+	$(MAKE) --no-print-directory $(QA_SIM_ARGS) bench
+
+qa-bench-verilator: qa-src
+	$(MAKE) --no-print-directory $(QA_SIM_ARGS) bench-verilator
 
 # HAND-OFF REPORTS
 # Each report names the sign-off run and the commit behind its figures. The IR
