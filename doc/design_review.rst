@@ -213,3 +213,76 @@ that covers each finding.
        saturates, the edge kept in ``rcv_wnd`` lies beyond the advertised
        one, but never beyond the free space of the buffer.
      - ``+test=window_limit`` (both buffers, field value checked directly)
+
+Release 1.2 plan
+----------------
+
+The plan's section on the quick-ACK mode of release 1.2 was reviewed in one
+round, from the requirements, the plan and the released design's documents
+and RTL, against the same kinds of failure. Its findings carry the numbers 10
+to 13 of that review, after the plan's first nine, and are not rows 10 to 13
+of the table above. The plan was changed for each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - The bank copy of ``QUICKACK`` never loads when only ``ACK_CTRL`` is
+       written. The copy group loads only when ``bank_mss != mss`` or
+       ``bank_dack_timeout != dack_timeout``, which is also its clock gate's
+       enable. A write of 1 to ``ACK_CTRL`` alone leaves ``bank_quickack`` at
+       0, in-order segments still arm delayed ACKs, a read of ``0x05``
+       returns 1, and a later ``MSS`` write turns the mode on as a side
+       effect.
+     - high
+     - ``bank_quickack != quickack`` joins the load condition and the gate's
+       enable.
+     - ``+then=quickack`` (``ACK_CTRL`` written alone after the reset, then
+       in-order segments to a connection with ``dack`` 01 and one with
+       ``dack`` 10 in every bank, right behind the write)
+   * - 11
+     - A quick-ACK term in C2 cannot tell a short armed in-order segment from
+       a pure ACK, and leaves a deadline write. With ``dack`` = 10, MSS 1460
+       and ``QUICKACK`` set, an in-order segment of 536 bytes and an
+       acceptable segment of length 0 reach C2 with the same flags (send, arm
+       and deadline write all 0), so a C2 term sends for both or for neither.
+       With ``dack`` = 01, C1 has already written an armed entry into
+       ``c2_dl``.
+     - high
+     - The choice is made in C1 from flags registered at R. ``bank_quickack``
+       enters there, so ``data_send`` is asserted, ``data_arm`` is not, and
+       the existing deadline path clears the entry. No gate is added to the
+       C1 cone of the worst setup path.
+     - ``+then=quickack`` (``dack`` 10 with ``len`` 536, MSS - 1 and 0,
+       ``dack`` 01 in order, the other halves of the deadline rows armed,
+       each checked against the model and the timer), ``+then=quickack_latency``
+       (a stream over 64 deadline rows with a timeout of 0, in which a
+       written entry would take issue slots)
+   * - 12
+     - The hold goal of release 1.0's +10.150 ps cannot be met inside the
+       ECO's frame. Release 1.1's tightest hold path (+10.128 ps,
+       ``u_snoop.in_word[216]`` to ``in_word[115]``, FF) comes from the IR
+       straps beside a ``coh_clk`` tree net. The ECO keeps those straps and
+       repairs only its own cells and nets, so every run misses +10.150 ps by
+       0.022 ps.
+     - high
+     - The hold goal is release 1.1's +10.128 ps. The setup goal stays at
+       +38.974 ps, with the edit kept out of the C1 cone.
+     - the ECO level's hold goal in its sign-off run
+   * - 13
+     - Adding cells removes fill, so the base layers change and the frozen
+       placement check fails. Every free site of release 1.1 holds fill or
+       decap and the design has no spare cells. The first new flop takes out
+       fill, which the frozen placement check reports as a start cell
+       removed.
+     - medium
+     - Release 1.2 is an all-layer ECO. Fill and decap are taken out only
+       under the new cells, and the frozen table's ``except`` lists them with
+       that reason.
+     - the ECO level's frozen check

@@ -134,12 +134,20 @@ address    name              bits   reset       function
 ``0x02``   ``DACK_TIMEOUT``  15     12000       delayed-ACK timeout in ticks
 ``0x03``   ``TICK_LEN``      16     16          tick length in units of 256 ``core_clk`` cycles; writes below 16 set 16
 ``0x04``   ``STATUS``        32     0           read only; bit 0 is 1 once the init pass has ended
+``0x05``   ``ACK_CTRL``      1      0           bit 0 is ``QUICKACK``, immediate ACKs for in-order data
 =========  ================  =====  ==========  ==========================================================
 
 Reads of other addresses return 0, and writes to them are ignored. A write
-sets only the register's own bits (``MSS`` takes ``tsval[15:0]``). With the
-reset values one tick is 4,096 cycles (3.28 us), and the delayed-ACK timeout
-is about 39 ms.
+sets only the register's own bits (``MSS`` takes ``tsval[15:0]`` and
+``ACK_CTRL`` takes ``tsval[0]``). With the reset values one tick is 4,096
+cycles (3.28 us), and the delayed-ACK timeout is about 39 ms.
+
+``ACK_CTRL`` is added in release 1.2, for hosts whose connections are bound
+by latency. With ``QUICKACK`` clear every port behaves as in release 1.1,
+cycle for cycle. With it set an in-order segment is acknowledged at once (see
+"Data segments"), and every other rule stays as it is. A delayed ACK armed
+before the bit was set is sent by the next in-order segment of its connection
+or by the timer.
 
 Connection context
 ------------------
@@ -251,6 +259,13 @@ nothing changes. For an open context, with ``W`` = ``rcv_wnd``,
      immediate ACK (RFC 1122, section 4.2.3.2). With ``len < MSS`` the delayed
      ACK stays armed with its deadline unchanged, and nothing is sent.
 
+   With ``QUICKACK`` set the last two rules change:
+
+   - An in-order segment with ``dack`` = 01 sends an immediate ACK and arms
+     nothing. The deadline entry is not written.
+   - An in-order segment with ``dack`` = 10 sends an immediate ACK whatever
+     its ``len``.
+
    An immediate ACK (kind 1) sets ``dack`` to 01, and clears the deadline
    entry if ``dack`` was 10.
 
@@ -331,8 +346,13 @@ Throughput and latency
 - Uncontended, an accepted receive event that sends an immediate ACK raises
   ``ack_valid`` with it 10 or 11 cycles later (the cycle of the receive
   transfer is cycle 0), and never more than 12.
-- With uniform random connections the block sustains one receive event per
-  cycle and one snooped line every four cycles.
+- With uniform random connections and ``QUICKACK`` clear the block sustains
+  one receive event per cycle and one snooped line every four cycles.
+- With ``QUICKACK`` set the same load asks for one ACK per receive event
+  plus the window updates of the snooped lines. That is more than the one
+  descriptor per cycle that the ACK port carries, so the room rule of the ACK
+  queues holds the receive rate below 0.99 events per cycle. No rate is
+  required in this mode, and the testbench records the rates it reaches.
 
 Resets
 ------
@@ -350,7 +370,8 @@ alone               ACK output. The snoop FIFO is neither popped nor cleared, an
                     FIFO are applied after the init pass, in order, possibly after the first ``OPEN``
                     events; the host reopens each connection as in "Opening a connection".
 ``coh_rst_n``       The FIFO and the credit state are cleared; the agent restarts with no credits, and
-alone               eight credits are returned after release. The core domain keeps its contexts.
+alone               eight credits are returned after release. The core domain keeps its contexts and
+                    registers, ``ACK_CTRL`` among them.
                     Lines in the FIFO, and a line being fanned out, are lost; the agent must send every
                     line of the region again after this reset, which restores the pointers.
 both                both of the above

@@ -192,6 +192,37 @@ from each update between issue and C2, whether or not they send one. The ACK
 choice is made in C2 and the pipeline never stalls, so write-back and
 forwarding keep fixed distances.
 
+Quick-ACK mode
+~~~~~~~~~~~~~~
+
+Release 1.2 adds the register ``ACK_CTRL`` at address ``0x05``, whose bit 0
+``QUICKACK`` makes every in-order segment send an immediate ACK (see the
+Interface specification, "Registers" and "Data segments"). With the bit
+clear the block behaves as release 1.1, cycle for cycle.
+
+- The bit is the register ``quickack`` in ``rx_ingress``, written from
+  ``tsval[0]`` of a ``REG_WRITE`` to ``0x05`` and read back there. A core
+  reset clears it, and a coherence reset leaves it.
+- The top keeps the banks' copy ``bank_quickack`` in the group of
+  ``bank_mss`` and ``bank_dack_timeout``. That group loads only when a source
+  differs from its copy, and ``bank_quickack != quickack`` is part of that
+  condition, so a write of ``ACK_CTRL`` alone reaches the banks.
+- The copy enters the bank at R, in the registered flag that compares ``len``
+  with ``MSS``, so an armed in-order segment of any length sends its ACK and
+  clears its deadline entry by the existing path. In C1 it also turns the arm
+  of an open connection into a send, and that segment writes no deadline.
+- A write reaches the banks two cycles after it leaves the ingress head,
+  ahead of any event accepted after it. Events queued in the banks at the
+  write may see either value.
+
+The ACK port carries one descriptor per cycle. With the bit set the
+sustained load asks for one data ACK per receive event plus the window
+updates of the snooped lines, so the ACK queue's room rule holds the receive
+rate below 0.99. The sustained targets apply with the bit clear. With the bit
+set the testbench records both rates under load and checks that nothing is
+lost or reordered and that no bank stalls for good while ``ack_ready`` is
+held low for long stretches.
+
 Timer sweep
 -----------
 
@@ -701,9 +732,19 @@ Design targets
      - at most 2 cycles
      - ``+test=same_connection``, figure
        ``same_connection_interval_cycles``
-   * - sustained receive events and snooped lines
+   * - sustained receive events and snooped lines, ``QUICKACK`` clear
      - at least 0.99 and 0.2475 per cycle
      - ``+test=sustained`` over at least 10,000 cycles
+   * - event to ACK and same-connection interval, ``QUICKACK`` set
+       (release 1.2)
+     - at most 12 and 2 cycles
+     - ``+then=quickack_latency``, figures ``quickack_ack_latency_cycles``
+       and ``quickack_same_connection_interval_cycles``
+   * - sustained rates, ``QUICKACK`` set (release 1.2)
+     - recorded, no limit
+     - ``+then=quickack_sustained``, figures
+       ``quickack_sustained_rx_events_per_cycle`` and
+       ``quickack_sustained_snoop_lines_per_cycle``
    * - utilization, keep-outs, pin sides, macro orientation, chains,
        routing layers
      - as in this note
@@ -732,6 +773,11 @@ Verification
   runs, so each follows an existing run after a core reset (``+then=NAME``).
 - An idle bank with its clock stopped takes segments and pointer updates
   stepped through every cycle of the sweep period (``wake_on_sweep``).
+- Release 1.2 adds three quick-ACK tests, each after a core reset in an
+  existing run of its design file: ``quickack`` after ``reset_core``,
+  ``quickack_latency`` after ``idle`` and ``quickack_sustained`` after
+  ``sustained``. Every earlier run passes unchanged on the patched copies,
+  with the bit clear.
 - Mutants of the RTL are run against the bench from its first passing
   landing, and line and branch coverage is measured from RTL freeze.
 - The bench runs on the synthesized and the final netlist.

@@ -162,6 +162,7 @@ to `build/`, which may be a link to a cache folder.
 | `make ir-spots` | the 20 worst cells of each rail from a sign-off run (`IR_RUN`), with what limits each, and a comparison with an earlier run (`SPOTS_BEFORE`) |
 | `make ir-map reports` | the IR maps and the three reports from a sign-off run (`SIGNOFF_RUN`, `IR_RUN`) |
 | `make eco-reports` | the ECO's IR maps and the three reports of release 1.1 from the ECO's sign-off run (`ECO_RUN`) and own checks |
+| `make qa-bench` | release 1.2's quick-ACK patches applied to copies in `build/quickack/src` (`make qa-src`), and every run of `eco/quickack/design.json` on them; `BANKS=4` runs a four-bank build |
 
 ## Documents
 
