@@ -180,7 +180,7 @@ diff -ru a/tb/oma_model_pkg.sv b/tb/oma_model_pkg.sv
            end else begin
 diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 --- a/tb/oma_tb.sv	2026-12-24 16:19:12.633203148 +0000
-+++ b/tb/oma_tb.sv	2026-12-24 16:56:15.916369372 +0000
++++ b/tb/oma_tb.sv	2026-12-24 17:03:16.219893071 +0000
 @@ -145,6 +145,7 @@
    longint unsigned delayed_at[CONNECTIONS];
    bit              log_accepts = 1'b0;
@@ -206,7 +206,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
          if (measure_interval) begin
            if (interval_events != 0 && cycle - last_accept > interval_max) interval_max = cycle - last_accept;
            interval_events++;
-@@ -2039,6 +2043,405 @@
+@@ -2039,6 +2043,407 @@
      probe_all();
    endtask
  
@@ -239,8 +239,9 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +      fail($sformatf("register 0x%02h: read %s, value 0x%08h expected", addr, describe(last_ack), value));
 +  endtask
 +
-+  // Finding 10: ACK_CTRL written alone, with no MSS or timeout write since the reset, and
-+  // in-order segments right behind the write. Connection 30 of each bank is open, 31 armed.
++  // ACK_CTRL written alone, with no MSS or timeout write since the reset, and in-order segments
++  // right behind the write. A bank copy that loads only when MSS or the timeout changes misses
++  // it. Connection 30 of each bank is open, 31 armed.
 +  task automatic quickack_write_alone();
 +    int counts[2][8];
 +    for (int b = 0; b < banks; b++) begin
@@ -270,11 +271,12 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +    end
 +  endtask
 +
-+  // Finding 11 and the deadline entries. Per bank, with the bit set: a short segment on an armed
-+  // connection (40), a zero-length one on another (41), an in-order one on an open connection
-+  // (42) and one of MSS - 1 bytes on an armed connection (43). The other halves of the deadline
-+  // rows of 40 and 42 are armed, and must still leave on time. The timer then sends the delayed
-+  // ACKs of 41 and of the other halves, and nothing for 40, 42 and 43.
++  // Short and zero-length segments, and the deadline entries. Per bank, with the bit set: a
++  // short segment on an armed connection (40), a zero-length one on another (41), an in-order
++  // one on an open connection (42) and one of MSS - 1 bytes on an armed connection (43). The
++  // other halves of the deadline rows of 40 and 42 are armed, and must still leave on time. The
++  // timer then sends the delayed ACKs of 41 and of the other halves, and nothing for 40, 42
++  // and 43.
 +  task automatic quickack_short_segments();
 +    int counts[4][8];
 +    quickack_write(32'h0);
@@ -612,7 +614,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
    // RUN CONTROL
    task automatic run_test(string name);
      case (name)
-@@ -2057,6 +2460,9 @@
+@@ -2057,6 +2462,9 @@
        "deadline_share":  test_deadline_share();
        "window_limit":    test_window_limit();
        "wake_on_sweep":   test_wake_on_sweep();
@@ -622,7 +624,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
        default:           fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2090,6 +2496,8 @@
+@@ -2090,6 +2498,8 @@
        "reopen", "deadline_share", "wake_on_sweep":     return 40000;
        "same_connection", "virus":                      return 30000;
        "sustained", "config":                           return 40000;
