@@ -342,10 +342,12 @@ Throughput and latency
 
 - The connection ID's low ``log2(BANKS)`` bits select the bank. Each bank
   applies one update every two cycles, so one connection accepts a receive
-  event every other cycle while its bank queue is full.
+  event every other cycle while its bank queue is full, with ``QUICKACK`` set
+  or clear.
 - Uncontended, an accepted receive event that sends an immediate ACK raises
   ``ack_valid`` with it 10 or 11 cycles later (the cycle of the receive
-  transfer is cycle 0), and never more than 12.
+  transfer is cycle 0), and never more than 12, with ``QUICKACK`` set or
+  clear.
 - With uniform random connections and ``QUICKACK`` clear the block sustains
   one receive event per cycle and one snooped line every four cycles.
 - With ``QUICKACK`` set the same load asks for one ACK per receive event
