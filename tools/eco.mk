@@ -58,7 +58,8 @@ $(QA_LAYOUT)/final.def: $(call stamp,qa_final,flow/final.tcl $(PNR_SETTINGS) $(P
 	grep -E '^worst slack|^tns' $(QA_LAYOUT)/final.log
 
 $(QA_LAYOUT)/final.odb $(QA_LAYOUT)/final.v $(QA_LAYOUT)/final_ss.spef: $(QA_LAYOUT)/final.def
-$(QA_LAYOUT)/eco_cells.tsv $(QA_LAYOUT)/eco_fill_removed.tsv $(QA_LAYOUT)/scan_chains.txt: $(QA_LAYOUT)/eco.odb
+$(QA_LAYOUT)/eco_cells.tsv $(QA_LAYOUT)/eco_fill_removed.tsv $(QA_LAYOUT)/eco_resized.tsv $(QA_LAYOUT)/scan_chains.txt: \
+		$(QA_LAYOUT)/eco.odb
 # The chain list is written by the place stage.
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/place.odb
 endif
