@@ -70,10 +70,31 @@ SIGNOFF_OWN := flow-slack router-drc check_floorplan scan-sim four-state vt-shar
                power-breakdown utilization
 
 # The ECO's sign-off and own checks follow the release's, one run at a time.
-signoff: sram-power-views sram-corner-views gds views eco-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; \
-	status=$$?; scripts/run_checks.sh $(SIGNOFF_OWN) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+# SIGNOFF_LEVELS picks the layouts that one run signs off: release 1.0's
+# (release), the IR ECO's of release 1.1 (eco) and the quick-ACK ECO's of
+# release 1.2 (quickack). Every run first rebuilds the views of all three and
+# compares them with the delivered checksums.
+SIGNOFF_LEVELS ?= release eco quickack
+
+signoff: sram-power-views sram-corner-views release-checksums
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		case $$level in \
+		release) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+			scripts/run_checks.sh $(SIGNOFF_OWN) || status=1;; \
+		eco) $(MAKE) --no-print-directory eco-signoff || status=1;; \
+		quickack) $(MAKE) --no-print-directory qa-signoff || status=1;; \
+		*) echo "unknown sign-off level $$level"; status=1;; \
+		esac; \
+	done; exit $$status
+
+# DELIVERED VIEWS
+# The GDS and netlist of each release, rebuilt, against the checksums that its
+# release note gives (runs/release_checksums.txt).
+.PHONY: release-checksums
+release-checksums: views eco-views qa-views
+	python3 scripts/release_checksums.py runs/release_checksums.txt \
+		1.0=$(VIEW_DIR) 1.1=$(ECO_VIEW_DIR) 1.2=$(QA_VIEW_DIR)
 
 # OWN CHECKS
 flow-slack: $(BUILD)/pnr/final.def
@@ -434,18 +455,19 @@ qa-equiv-points-fault:
 # check fails when the configuration and the layout differ.
 qa-frozen-except: $(QA_LAYOUT)/eco_cells.tsv
 	python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
-		--removed $(QA_LAYOUT)/eco_fill_removed.tsv --write
+		--removed $(QA_LAYOUT)/eco_fill_removed.tsv --resized $(QA_LAYOUT)/eco_resized.tsv --write
 
 qa-frozen-except-check: $(QA_LAYOUT)/eco_cells.tsv
 	python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
-		--removed $(QA_LAYOUT)/eco_fill_removed.tsv
+		--removed $(QA_LAYOUT)/eco_fill_removed.tsv --resized $(QA_LAYOUT)/eco_resized.tsv
 
 # A fill cell dropped from the removed list must make the check fail.
 qa-frozen-except-fault: $(QA_LAYOUT)/eco_cells.tsv
 	@mkdir -p $(QA_DIR)/faults
 	@head -n -1 $(QA_LAYOUT)/eco_fill_removed.tsv > $(QA_DIR)/faults/fill_removed_short.tsv
 	@if python3 scripts/frozen_except.py $(QA_CONFIG) --cells $(QA_LAYOUT)/eco_cells.tsv \
-		--removed $(QA_DIR)/faults/fill_removed_short.tsv > $(QA_DIR)/faults/frozen_except.log 2>&1; then \
+		--removed $(QA_DIR)/faults/fill_removed_short.tsv --resized $(QA_LAYOUT)/eco_resized.tsv \
+		> $(QA_DIR)/faults/frozen_except.log 2>&1; then \
 		echo "the exception check passed a list that lacks a removed fill cell"; exit 1; fi
 	@cat $(QA_DIR)/faults/frozen_except.log
 	@echo "rejected as expected"

@@ -313,6 +313,10 @@ if {$faster eq "NULL" || $faster eq [[$repaired getInst] getMaster]} {
 }
 [$repaired getInst] swapMaster $faster
 utl::info FLW 112 "Quick-ACK ECO: [[$repaired getInst] getName] swapped from $repaired_master to [$faster getName]."
+set resized_file [open $results_dir/eco_resized.tsv w]
+puts $resized_file "instance\tfrom\tto"
+puts $resized_file "[[$repaired getInst] getName]\t$repaired_master\t[$faster getName]"
+close $resized_file
 
 set spine_nets [lmap net [concat [list $spine_root] [dict values $spine_branches]] {$net getName}]
 

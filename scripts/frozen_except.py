@@ -7,7 +7,8 @@ from pathlib import Path
 
 MARKER = "# FROZEN EXCEPTIONS"
 # Cells that the ECO adds come under two patterns; the flops keep their
-# register names, and each removed fill or decap cell is named.
+# register names, and each resized cell and each removed fill or decap cell is
+# named.
 ADDED_PATTERNS = ["eco_qa_*", "QA_FILL_*"]
 
 
@@ -34,9 +35,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def wanted_names(cells_path, removed_path):
+def wanted_names(cells_path, removed_path, resized_path):
     cells = read_table(cells_path, ["instance", "master", "x_um", "y_um", "unit"])
     removed = read_table(removed_path, ["instance", "master"])
+    resized = read_table(resized_path, ["instance", "from", "to"])
     if not cells:
         fail(f"{cells_path} lists no cells")
     if not removed:
@@ -45,7 +47,7 @@ def wanted_names(cells_path, removed_path):
     unnamed = [name for name in removed if not re.match(r"(FILLER|DECAP|ECO_FILL_|QA_FILL_)", plain(name))]
     if unnamed:
         fail(f"{removed_path} lists cells that are not fill or decap: {unnamed[:3]}")
-    return ADDED_PATTERNS + flops + sorted(plain(name) for name in removed)
+    return ADDED_PATTERNS + flops + sorted(plain(name) for name in resized) + sorted(plain(name) for name in removed)
 
 
 def render(names):
@@ -78,6 +80,7 @@ def main():
     parser.add_argument("config")
     parser.add_argument("--cells", required=True, help="the ECO's list of added cells")
     parser.add_argument("--removed", required=True, help="the ECO's list of removed fill and decap")
+    parser.add_argument("--resized", required=True, help="the ECO's list of cells given another master")
     parser.add_argument("--write", action="store_true", help="rewrite the configuration's list")
     arguments = parser.parse_args()
 
@@ -87,7 +90,7 @@ def main():
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     before, current, after = split_config(text, path)
-    names = wanted_names(arguments.cells, arguments.removed)
+    names = wanted_names(arguments.cells, arguments.removed, arguments.resized)
     wanted = render(names)
 
     if arguments.write:
