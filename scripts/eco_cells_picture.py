@@ -13,7 +13,7 @@ from layout_picture import (InputError, component_box, read_def, read_gds, read_
                             sha256)
 
 CELLS_HEADER = ["instance", "master", "x_um", "y_um", "unit"]
-CLUSTER_UM = 12.0  # added cells closer than this share a window
+CLUSTER_UM = 30.0  # added cells closer than this share a window
 MARGIN_UM = 3.0
 MIN_SIZE_UM = (12.0, 8.0)
 PAIRS_PER_ROW = 2
@@ -176,7 +176,7 @@ def main():
     rows = math.ceil(len(windows) / PAIRS_PER_ROW)
     columns = 2 * min(PAIRS_PER_ROW, len(windows))
     panel_inches = 3.6
-    dpi = 150
+    dpi = 110
     figure, axes = plt.subplots(rows, columns, figsize=(columns * panel_inches, rows * (panel_inches / 1.5 + 0.45) + 1.2),
                                 dpi=dpi, squeeze=False)
     identities = {}
