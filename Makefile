@@ -91,10 +91,21 @@ signoff: sram-power-views sram-corner-views release-checksums
 # DELIVERED VIEWS
 # The GDS and netlist of each release, rebuilt, against the checksums that its
 # release note gives (runs/release_checksums.txt).
-.PHONY: release-checksums
+.PHONY: release-checksums release-checksums-fault
 release-checksums: views eco-views qa-views
 	python3 scripts/release_checksums.py runs/release_checksums.txt \
 		1.0=$(VIEW_DIR) 1.1=$(ECO_VIEW_DIR) 1.2=$(QA_VIEW_DIR)
+
+# A list with one digit of release 1.0's GDS changed must fail.
+release-checksums-fault: views
+	@mkdir -p $(BUILD)/faults
+	@sed '/^1.0 oldmeldrum_ack.gds/s/ 7/ 8/' runs/release_checksums.txt > $(BUILD)/faults/release_checksums.txt
+	@if python3 scripts/release_checksums.py $(BUILD)/faults/release_checksums.txt 1.0=$(VIEW_DIR) 1.1=$(VIEW_DIR) \
+		> $(BUILD)/faults/release_checksums.log 2>&1; then \
+		echo "the checksum check passed a changed GDS checksum"; exit 1; fi
+	@grep -q "release 1.0 oldmeldrum_ack.gds .* DIFFERS" $(BUILD)/faults/release_checksums.log \
+		|| { echo "the checksum check failed for another reason"; cat $(BUILD)/faults/release_checksums.log; exit 1; }
+	@echo "rejected as expected"
 
 # OWN CHECKS
 flow-slack: $(BUILD)/pnr/final.def
@@ -473,6 +484,10 @@ qa-frozen-except-fault: $(QA_LAYOUT)/eco_cells.tsv
 	@echo "rejected as expected"
 
 # SIGN-OFF OF RELEASE 1.2
+.PHONY: qa-signoff-ci
+qa-signoff-ci: sram-power-views sram-corner-views qa-src
+	signoff run $(QA_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/qa_ci -j $(SIGNOFF_JOBS)
+
 QA_OWN := qa-flow-slack qa-router-drc qa-overflow qa-ir-aim qa-frozen-except-check qa-equiv
 QA_SHARED_OWN := scan-sim four-state vt-share skew-report power-report power-breakdown utilization
 
@@ -637,7 +652,9 @@ CI_TARGETS := signoff-ci synth equiv place check_floorplan check_floorplan_fault
               skew-report skew-report-fault utilization utilization-fault sram-power-views-fault \
               sram-corner-views-fault ir-map-fault ir-spots-fault pin-table-fault \
               eco-final eco-flow-slack eco-router-drc eco-overflow eco-overflow-fault \
-              report-layout-fault layout-images-fault
+              report-layout-fault layout-images-fault release-checksums-fault \
+              qa-bench qa-signoff-ci qa-final qa-flow-slack qa-router-drc qa-overflow qa-frozen-except-check \
+              qa-frozen-except-fault qa-equiv qa-equiv-fault qa-equiv-points-fault
 
 test:
 	scripts/run_checks.sh $(CI_TARGETS)
