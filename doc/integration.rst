@@ -211,8 +211,9 @@ shifts the chains and opens every clock gate. Both must be 0 in functional
 use. Only scan shift is timed as a test mode, at 100 MHz on both clocks.
 
 The block has 16 chains. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The lengths are those of the release layout, from the chain
-list that its placement stage writes.
+``scan_out[n]``. The lengths are those of release 1.2's layout, from the
+chain list that the placement stage writes, with the ECO's two flops added.
+Releases 1.0 and 1.1 have 1,525 flops on chain 6.
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +225,18 @@ list that its placement stage writes.
    * - 0
      - ``core_clk``
      - 1,526
-   * - 1 to 13
+   * - 1 to 5, 7 to 13
      - ``core_clk``
      - 1,525 each
+   * - 6
+     - ``core_clk``
+     - 1,527 (``u_rx.quickack`` ahead of ``u_rx.mss[1]``, ``bank_quickack``
+       ahead of ``bank_mss[1]``)
    * - 14, 15
      - ``coh_clk``
      - 1,209 each
 
-A full load takes 1,526 shift cycles, 15.3 us at 100 MHz. Each synchronizer's
+A full load takes 1,527 shift cycles, 15.3 us at 100 MHz. Each synchronizer's
 second stage follows its first stage on the chain. The chip's tester must
 shift both clocks together, because no chain crosses between them.
 
@@ -313,6 +318,14 @@ eco-views`` builds the same views from the ECO's database into
 ``build/eco_handoff/`` (``make eco-view-checksums``). Its netlist, pins and
 outline are release 1.0's; its GDS, SPEF, timing models and SDC carry the
 ECO's supply metal and rerouted nets.
+
+Release 1.2 hands off the quick-ACK ECO's layout: ``make qa-views`` builds
+the same views from its database into ``build/quickack/handoff/`` (``make
+qa-view-checksums``). Its pins, pin order and outline are release 1.1's. Its
+netlist has the ECO's 82 cells and the two scan flops on chain 6, and its
+RTL is the patched copy that ``make qa-src`` writes to
+``build/quickack/src``. ``make release-checksums`` rebuilds the views of all
+three releases and compares them with ``runs/release_checksums.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -593,7 +593,7 @@ check_placement -verbose
 
 # CELL LIST
 set unit_of {
-  {^eco_qa_rx_|quickack\$} receive_ingress
+  {^eco_qa_rx_|^u_rx\.} receive_ingress
   {^eco_qa_top_|^bank_quickack} top
   {^eco_qa_spine_} spine
   {^eco_qa_bank([0-9])_} bank
