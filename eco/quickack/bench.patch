@@ -1,6 +1,6 @@
 diff -ru a/tb/oma_model_pkg.sv b/tb/oma_model_pkg.sv
---- a/tb/oma_model_pkg.sv	2026-12-24 16:19:12.633073244 +0000
-+++ b/tb/oma_model_pkg.sv	2026-12-24 16:43:51.389743712 +0000
+--- a/tb/oma_model_pkg.sv	2026-12-24 17:58:49.342198280 +0000
++++ b/tb/oma_model_pkg.sv	2026-12-24 17:58:49.345988825 +0000
 @@ -14,6 +14,8 @@
      logic [127:0] descriptor;
      logic [31:0]  pointer;
@@ -179,8 +179,8 @@ diff -ru a/tb/oma_model_pkg.sv b/tb/oma_model_pkg.sv
              fail($sformatf("cycle %0d: register response not expected: %s", now, describe(a)));
            end else begin
 diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
---- a/tb/oma_tb.sv	2026-12-24 16:19:12.633203148 +0000
-+++ b/tb/oma_tb.sv	2026-12-24 17:03:16.219893071 +0000
+--- a/tb/oma_tb.sv	2026-12-24 17:58:49.342586307 +0000
++++ b/tb/oma_tb.sv	2026-12-24 17:58:49.345698751 +0000
 @@ -145,6 +145,7 @@
    longint unsigned delayed_at[CONNECTIONS];
    bit              log_accepts = 1'b0;
@@ -206,7 +206,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
          if (measure_interval) begin
            if (interval_events != 0 && cycle - last_accept > interval_max) interval_max = cycle - last_accept;
            interval_events++;
-@@ -2039,6 +2043,407 @@
+@@ -2039,6 +2043,486 @@
      probe_all();
    endtask
  
@@ -445,6 +445,84 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +    wait_drained();
 +  endtask
 +
++  // Deadline entries of segments sent at once, in an idle bank with a timeout of 0. Rows 100
++  // and 110 of bank 2 each pair a connection sent at once (quick) with one that a clear bit
++  // arms (armed), the quick one in the low half of row 100 and in the high half of row 110.
++  // The armed one's delayed ACK must leave exactly one tick after that of the visit before.
++  // An entry of the quick one left valid would put a second timer event in its row's visit,
++  // and in one of the two rows that event issues first and holds the delayed ACK back.
++  task automatic quickack_entry_cleared();
++    int              bank;
++    int              quick[2];
++    int              armed[2];
++    int              count[2];
++    int              sent[2];
++    longint unsigned first[2];
++    longint unsigned start;
++    longint unsigned elapsed;
++    int              conn;
++
++    bank = 2 % banks;
++    quick = '{connection(100, bank), connection(110 + 256, bank)};
++    armed = '{connection(100 + 256, bank), connection(110, bank)};
++    foreach (quick[k]) begin
++      open_connection(quick[k], rnd(), 4, 0);
++      open_connection(armed[k], rnd(), 4, 0);
++    end
++    quickack_write(32'h0);
++    wait_drained();
++
++    // visit with the armed entry alone
++    foreach (armed[k]) begin
++      count[k] = delayed_of[armed[k]];
++      send_relative(armed[k], 0, 200, 1);
++    end
++    start = cycle;
++    while ((delayed_of[armed[0]] == count[0] || delayed_of[armed[1]] == count[1])
++           && cycle < start + model.tick_cycles() + 256)
++      @(negedge core_clk);
++    foreach (armed[k]) begin
++      if (delayed_of[armed[k]] != count[k] + 1)
++        fail($sformatf("quick-ACK entry: connection %0d sent %0d delayed ACKs in a tick, one expected", armed[k],
++                       delayed_of[armed[k]] - count[k]));
++      first[k] = delayed_at[armed[k]];
++      count[k] = delayed_of[armed[k]];
++    end
++
++    // next visit, the quick one sent at once in between
++    quickack_write(32'h1);
++    foreach (quick[k]) begin
++      sent[k] = acks_of[quick[k]];
++      send_relative(quick[k], 0, 200, 1);
++    end
++    wait_drained();
++    foreach (quick[k]) begin
++      expect_acks("quick-ACK entry, sent at once", quick[k], sent[k], 1, KIND_IMMEDIATE);
++      expect_armed("quick-ACK entry, sent at once", quick[k], 1'b0);
++    end
++    quickack_write(32'h0);
++    foreach (armed[k]) send_relative(armed[k], 0, 200, 1);
++    wait_drained();
++    foreach (armed[k]) expect_armed("quick-ACK entry, armed", armed[k], 1'b1);
++    start = cycle;
++    while ((delayed_of[armed[0]] == count[0] || delayed_of[armed[1]] == count[1])
++           && cycle < start + model.tick_cycles() + 256)
++      @(negedge core_clk);
++    foreach (armed[k]) begin
++      conn = armed[k];
++      elapsed = delayed_at[conn] - first[k];
++      $display("quickack entry: row %0d, delayed ACKs of connection %0d %0d cycles apart", (conn / banks) % 256,
++               conn, elapsed);
++      if (delayed_of[conn] != count[k] + 1)
++        fail($sformatf("quick-ACK entry: connection %0d sent %0d delayed ACKs in a tick, one expected", conn,
++                       delayed_of[conn] - count[k]));
++      else if (elapsed != model.tick_cycles())
++        fail($sformatf("quick-ACK entry: delayed ACKs of connection %0d %0d cycles apart, one tick is %0d", conn,
++                       elapsed, model.tick_cycles()));
++    end
++    wait_drained();
++  endtask
++
 +  // Latency with the bit set: in-order segments on open and on armed connections, out-of-order
 +  // segments and probes, arrival stepped through both slot phases and the sweep period.
 +  task automatic test_quickack_latency();
@@ -522,9 +600,10 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +    probe(alias_conn);
 +    wait_drained();
 +
-+    // In-order segments over 64 deadline rows of one bank. None of them may write its row, so
-+    // the sweep keeps its free cycles and the bank takes an event every other cycle. With a
-+    // timeout of 0 an entry written here would fall due at once and take an issue slot.
++    // In-order segments over 64 deadline rows of one bank, with a timeout of 0, so a connection
++    // left armed would send a delayed ACK at once and the model would flag it. Each segment still
++    // writes its row, with the entry invalid, as an arming segment does. The writes take the
++    // sweep's free cycles and it may claim one, so the interval is only reported here.
 +    register_write(REG_DACK_TIMEOUT, 0);
 +    for (int k = 0; k < 64; k++) open_connection(connection(64 + 4 * k, 1), rnd(), 4, 0);
 +    wait_drained();
@@ -536,8 +615,8 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +    measure_interval = 1'b0;
 +    $display("quickack rows: %0d events over 64 deadline rows of bank 1, longest interval %0d cycles",
 +             interval_events, interval_max);
-+    if (interval_max > 2) fail($sformatf("quick-ACK stream over 64 deadline rows: interval %0d cycles", interval_max));
 +    wait_drained();
++    quickack_entry_cleared();
 +    register_write(REG_DACK_TIMEOUT, DACK_TIMEOUT_RESET);
 +    quickack_write(32'h0);
 +    wait_drained();
@@ -614,7 +693,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
    // RUN CONTROL
    task automatic run_test(string name);
      case (name)
-@@ -2057,6 +2462,9 @@
+@@ -2057,6 +2541,9 @@
        "deadline_share":  test_deadline_share();
        "window_limit":    test_window_limit();
        "wake_on_sweep":   test_wake_on_sweep();
@@ -624,7 +703,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
        default:           fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2090,6 +2498,8 @@
+@@ -2090,6 +2577,8 @@
        "reopen", "deadline_share", "wake_on_sweep":     return 40000;
        "same_connection", "virus":                      return 30000;
        "sustained", "config":                           return 40000;
