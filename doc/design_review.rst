@@ -256,14 +256,18 @@ of the table above. The plan was changed for each of them.
        ``c2_dl``.
      - high
      - The choice is made in C1 from flags registered at R. ``bank_quickack``
-       enters there, so ``data_send`` is asserted, ``data_arm`` is not, and
-       the existing deadline path clears the entry. No gate is added to the
+       enters there, so an armed segment of any length is sent and the
+       existing deadline path clears its entry. With ``dack`` = 01 the term
+       ``quick_send`` joins ``data_send``, the send wins over the arm in C2,
+       and write-back stores the armed entry invalid. No gate is added to the
        C1 cone of the worst setup path.
      - ``+then=quickack`` (``dack`` 10 with ``len`` 536, MSS - 1 and 0,
        ``dack`` 01 in order, the other halves of the deadline rows armed,
        each checked against the model and the timer), ``+then=quickack_latency``
        (a stream over 64 deadline rows with a timeout of 0, in which a
-       written entry would take issue slots)
+       connection left armed would send a delayed ACK, and an armed
+       connection sharing a deadline row with one sent at once, whose
+       delayed ACKs must leave exactly one tick apart)
    * - 12
      - The hold goal of release 1.0's +10.150 ps cannot be met inside the
        ECO's frame. Release 1.1's tightest hold path (+10.128 ps,

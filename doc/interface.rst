@@ -262,7 +262,8 @@ nothing changes. For an open context, with ``W`` = ``rcv_wnd``,
    With ``QUICKACK`` set the last two rules change:
 
    - An in-order segment with ``dack`` = 01 sends an immediate ACK and arms
-     nothing. The deadline entry is not written.
+     nothing. Its deadline entry is written invalid, whatever it held
+     before, so the timer issues no event for it.
    - An in-order segment with ``dack`` = 10 sends an immediate ACK whatever
      its ``len``.
 

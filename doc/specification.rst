@@ -209,8 +209,20 @@ clear the block behaves as release 1.1, cycle for cycle.
   condition, so a write of ``ACK_CTRL`` alone reaches the banks.
 - The copy enters the bank at R, in the registered flag that compares ``len``
   with ``MSS``, so an armed in-order segment of any length sends its ACK and
-  clears its deadline entry by the existing path. In C1 it also turns the arm
-  of an open connection into a send, and that segment writes no deadline.
+  clears its deadline entry by the existing path.
+- For an in-order segment on an open connection (``dack`` = 01), C1 still
+  computes the arm, the armed entry and the deadline write, and the term
+  ``quick_send`` joins ``data_send``. In C2 the send wins over the arm, so
+  ``dack`` stays 01 and an immediate ACK is queued. The row is written as
+  for an arming segment, but write-back (``quick_clear``) stores the entry
+  with its valid bit clear. Its tick bits keep ``now + DACK_TIMEOUT``, which
+  nothing reads, because the sweep and timer events act only on valid
+  entries.
+- These row writes take odd cycles of the deadline SRAM as arming segments
+  do. A stream of such segments over many rows can therefore make the sweep
+  claim an even cycle and stretch the interval between accepted events. A
+  stream to one connection takes its row from forwarding, so its interval
+  stays at two cycles.
 - A write reaches the banks two cycles after it leaves the ingress head,
   ahead of any event accepted after it. Events queued in the banks at the
   write may see either value.
@@ -778,6 +790,19 @@ Verification
   ``quickack_latency`` after ``idle`` and ``quickack_sustained`` after
   ``sustained``. Every earlier run passes unchanged on the patched copies,
   with the bit clear.
+- ``quickack_latency`` also sends in-order segments over 64 deadline rows of
+  one bank with the bit set and a timeout of 0. A connection left armed would
+  send a delayed ACK at once, which the model flags. The longest interval is
+  only reported, because the row writes may let the sweep claim a cycle.
+- The valid-bit clear of a segment sent at once has no effect at the ports
+  other than timing. Without it the entry stays valid, and its timer event
+  clears it and sends nothing, since the connection is not armed. A directed
+  case in ``quickack_latency`` measures that timing in an idle bank with a
+  timeout of 0. Rows 100 and 110 of bank 2 each hold a connection sent at
+  once and one armed with the bit clear, the first in the low half of one
+  row and in the high half of the other. The armed connection's delayed ACKs
+  must leave exactly one tick apart (4,096 cycles at reset), and an extra
+  timer event ahead of it in the row would delay it by one issue slot.
 - Mutants of the RTL are run against the bench from its first passing
   landing, and line and branch coverage is measured from RTL freeze.
 - The bench runs on the synthesized and the final netlist.
