@@ -1,6 +1,6 @@
 diff -ru a/tb/oma_model_pkg.sv b/tb/oma_model_pkg.sv
---- a/tb/oma_model_pkg.sv	2026-12-24 17:58:49.342198280 +0000
-+++ b/tb/oma_model_pkg.sv	2026-12-24 17:58:49.345988825 +0000
+--- a/tb/oma_model_pkg.sv	2026-12-24 18:11:01.803200313 +0000
++++ b/tb/oma_model_pkg.sv	2026-12-24 18:11:01.806987080 +0000
 @@ -14,6 +14,8 @@
      logic [127:0] descriptor;
      logic [31:0]  pointer;
@@ -179,8 +179,8 @@ diff -ru a/tb/oma_model_pkg.sv b/tb/oma_model_pkg.sv
              fail($sformatf("cycle %0d: register response not expected: %s", now, describe(a)));
            end else begin
 diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
---- a/tb/oma_tb.sv	2026-12-24 17:58:49.342586307 +0000
-+++ b/tb/oma_tb.sv	2026-12-24 17:58:49.345698751 +0000
+--- a/tb/oma_tb.sv	2026-12-24 18:11:01.803311952 +0000
++++ b/tb/oma_tb.sv	2026-12-24 18:11:01.806838572 +0000
 @@ -145,6 +145,7 @@
    longint unsigned delayed_at[CONNECTIONS];
    bit              log_accepts = 1'b0;
@@ -206,7 +206,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
          if (measure_interval) begin
            if (interval_events != 0 && cycle - last_accept > interval_max) interval_max = cycle - last_accept;
            interval_events++;
-@@ -2039,6 +2043,486 @@
+@@ -2039,6 +2043,488 @@
      probe_all();
    endtask
  
@@ -463,8 +463,10 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
 +    int              conn;
 +
 +    bank = 2 % banks;
-+    quick = '{connection(100, bank), connection(110 + 256, bank)};
-+    armed = '{connection(100 + 256, bank), connection(110, bank)};
++    quick[0] = connection(100, bank);
++    armed[0] = connection(100 + 256, bank);
++    quick[1] = connection(110 + 256, bank);
++    armed[1] = connection(110, bank);
 +    foreach (quick[k]) begin
 +      open_connection(quick[k], rnd(), 4, 0);
 +      open_connection(armed[k], rnd(), 4, 0);
@@ -693,7 +695,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
    // RUN CONTROL
    task automatic run_test(string name);
      case (name)
-@@ -2057,6 +2541,9 @@
+@@ -2057,6 +2543,9 @@
        "deadline_share":  test_deadline_share();
        "window_limit":    test_window_limit();
        "wake_on_sweep":   test_wake_on_sweep();
@@ -703,7 +705,7 @@ diff -ru a/tb/oma_tb.sv b/tb/oma_tb.sv
        default:           fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2090,6 +2577,8 @@
+@@ -2090,6 +2579,8 @@
        "reopen", "deadline_share", "wake_on_sweep":     return 40000;
        "same_connection", "virus":                      return 30000;
        "sustained", "config":                           return 40000;
