@@ -129,7 +129,9 @@ Not done
 - The layout has no spare cells, so the ECO is an all-layer change.
 - The incremental global route stored no congestion markers of its own. Its
   report holds the 19 of release 1.1, and ``make qa-overflow`` reads those.
-- The valid-bit clear has no effect at the ports other than cycle timing,
-  since a stale valid entry on an open connection is cleared by the timer
-  without an ACK. The bench's treatment of it is in the specification's
-  verification section.
+- The valid-bit clear shows at the ports only in cycle timing, since a
+  stale valid entry on an open connection is cleared by the timer without
+  an ACK. The bench's case ``quickack_entry_cleared`` times a row-mate's
+  delayed ACKs in an idle bank: with the clear taken out of a private copy
+  of the RTL they leave 4,098 cycles apart instead of 4,096, and the case
+  fails. That was run with the simulator only.
