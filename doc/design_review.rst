@@ -267,7 +267,8 @@ of the table above. The plan was changed for each of them.
        (a stream over 64 deadline rows with a timeout of 0, in which a
        connection left armed would send a delayed ACK, and an armed
        connection sharing a deadline row with one sent at once, whose
-       delayed ACKs must leave exactly one tick apart)
+       delayed ACKs must leave exactly one tick apart), and the ECO level's
+       setup goal and its ``rtl`` and ``equiv`` checks
    * - 12
      - The hold goal of release 1.0's +10.150 ps cannot be met inside the
        ECO's frame. Release 1.1's tightest hold path (+10.128 ps,
