@@ -54,3 +54,4 @@ signoff,rel13,96c57fc,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a cl
 signoff,rel14,c96f8dd,0.039,0.000,0.010,25,0,17371,92583,"make signoff from a clean checkout of c96f8dd: release layout SIGNOFF PASS, 28 checks, own checks 10 of 10, GDS 7e61dc73 as rel13; build machine shut down during the ECO sign-off; no ECO result"
 signoff,release11,c96f8dd,0.039,0.000,0.010,25,0,17371,92583,"release 1.1: make signoff from a clean checkout of c96f8dd, 8,743 s: release layout SIGNOFF PASS, 28 checks, figures of release 1.0, own checks 10 of 10"
 signoff,release11_eco,c96f8dd,0.039,0.000,0.010,19,0,17371,92583,"release 1.1, same run, the ECO's layout: SIGNOFF PASS oldmeldrum_ack_eco, 29 checks, frozen 9 of 9, goals 8 of 8; setup +38.974, hold +10.128 ps; IR 4.59 / 4.56 mV; 197.37 mW; port skew 11.8 ps; own checks 11 of 11, drop aim met"
+signoff,release12,9135147,0.039,0.000,0.010,19,0,17379,90869,"release 1.2: make signoff SIGNOFF_LEVELS=quickack from a clean checkout of 9135147, 4,966 s: views of releases 1.0 and 1.1 rebuilt with their checksums; SIGNOFF PASS oldmeldrum_ack_quickack, 29 checks, frozen 8 of 8, goals 10 of 10; setup +39.002, hold +10.179 ps; IR 4.59 / 4.56 mV; 197.4 mW; own checks 13 of 13; cells counted on the patched synthesis"

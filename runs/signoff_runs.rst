@@ -422,3 +422,89 @@ also reads release 1.0's layout, its ``frozen`` start. The map now names,
 of tied points, the first that draws current, and the reports pick the DEF
 that they are given by its path (fault cases in ``make
 report-layout-fault``). Neither change touches a layout input.
+
+Release 1.2 run
+---------------
+
+``make signoff SIGNOFF_LEVELS=quickack`` ran once in a clean clone of
+``9135147``, placed so that the locked limits are compared, with ``build/``
+a link to an empty folder and nothing else running beside it. It ended with
+exit status 0 after 82 minutes (4,966 s). The target rebuilt release 1.0's
+layout, release 1.1's IR ECO on it and release 1.2's quick-ACK ECO on that,
+built the hand-off views of all three, and compared them with
+``runs/release_checksums.txt``::
+
+   release 1.0 oldmeldrum_ack.gds 7e61dc73739b7c16 matches
+   release 1.0 oldmeldrum_ack.v 9769c269a3ef8f20 matches
+   release 1.1 oldmeldrum_ack.gds 5df9a4258d5243bf matches
+   release 1.1 oldmeldrum_ack.v 9769c269a3ef8f20 matches
+   release 1.2 oldmeldrum_ack.gds 60eee57a8787ce83... built, not listed yet
+   release 1.2 oldmeldrum_ack.v e73d5170c436e43f... built, not listed yet
+
+Release 1.2's checksums were added to that list after the run. They equal
+those of the ECO layout built in the working folder before it.
+
+The run signed off release 1.2's layout only. Release 1.0's and 1.1's
+layouts were rebuilt with their checksums but not signed off again; their
+sign-off stands from the release 1.1 run above, and ``SIGNOFF_LEVELS=release
+eco`` signs them off again.
+
+Release 1.2's run ``oldmeldrum_ack_quickack`` took 4,180 s and gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  bench        16 of 16 items passed, 354 s
+   PASS  frozen       8 of 8 items passed, 385 s
+   PASS  coverage     3 of 3 items passed, 401 s
+   PASS  lvs          7 of 7 items passed, 566 s
+   PASS  slack        36 of 36 items passed, 599 s
+   PASS  rtl          6 of 6 items passed, 601 s
+   PASS  power        4 of 4 items passed, 888 s
+   PASS  ir           2 of 2 items passed, 1347 s
+   PASS  gatesim      24 of 24 items passed, 1420 s
+   PASS  drc          3 of 3 items passed, 2069 s
+   PASS  mutants      2 of 2 items passed, 2098 s
+   PASS  clocks       16 of 16 items passed, 4179 s
+   PASS  sdc          23 of 23 items passed, 4180 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack_quickack: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals: setup 0.039002 ns (at least 0.038974), hold 0.010179 ns (at
+least 0.010128), virus power 197.4 mW (at most 199.3), latency 11 and
+same-connection interval 2 cycles with ``QUICKACK`` set (at most 12 and
+2), and the release's six design goals (latency 11, interval 2, sustained
+1.00 events and 0.25 lines a cycle, die 73,934 um2). The worst setup path
+is release 1.0's second (``bank_gen[4].u_bank.c2_free[20]``); the worst hold
+path is release 1.1's (``u_snoop.in_word[216]`` to ``in_word[115]``, FF). The
+IR check gave 4.59 mV (0.655%) on VDD and 4.56 mV (0.651%) on VSS, at the
+cells of release 1.1; the clock check gave ``core_clk`` port skew 11.8 ps at
+SS. ``frozen`` kept ports, pins, pin order, outline, placement, clock tree
+and base layers, its exceptions allowing 2 clock tree changes (the two new
+flops) and 367 base-layer changes. The size check counts the patched RTL's
+own synthesis (90,869 cells), which is the reference of ``equiv``; the
+layout's netlist is release 1.1's with 82 cells added. The mutant check drew
+none in the new logic; its four survivors are those of the earlier
+releases. With ``--record`` the run wrote the level's 28 figures into
+``runs/signoff.csv``, so its ``record`` check compared nothing.
+
+The own checks passed 13 of 13: the final stage +31.64 ps setup and
++29.38 ps hold at SS, 0 router violations, overflow 19 (see the run record
+Quick-ACK ECO on the release 1.1 layout), the drop aim met on both rails
+(4.59 / 4.56 mV against 4.6 mV), the frozen exceptions matching the layout
+(123 names), both equivalence links (the patched synthesis against the
+patched RTL, and the ECO netlist against that synthesis register by
+register, each EQUIVALENT), scan shift 16 of 16 chains, four-state 4 of 4,
+SLVT share 8.03%, ``core_clk`` skew 19.8 ps at SS and 20.8 ps at FF, idle
+11.3% of sustained (8.158 / 72.422 mW), the power breakdown, and
+utilization 56.7% placed and 58.9% routed.
+
+The utilization check's sub-make reran the floorplan stage into the ECO's
+layout folder to make its ``floorplan.def``, since only ``final.def`` is
+marked as made there. The floorplan equals release 1.0's, so the figure
+stands, but the step is wasted work.
+
+The IR maps and the hot-spot table ``runs/ir_spots_quickack.txt`` were drawn
+from this run afterwards (``make ir-map``). Not run in it: ``signoff
+--release``, dynamic IR, current density and electromigration, and test
+pattern generation.
