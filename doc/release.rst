@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``oldmeldrum_ack`` is commit ``9135147``: release 1.1's
+routed layout with a functional ECO that adds the register ``ACK_CTRL`` and
+its quick-ACK mode (Interface specification, sections Registers and Data
+segments). The RTL and bench change stands as patches in ``eco/quickack``,
+applied by ``make qa-src`` to copies, and the netlist edit is the script
+``eco/quickack_eco.tcl`` on release 1.1's database (level
+``oldmeldrum_ack_quickack``, configuration
+``signoff/oldmeldrum_ack_quickack.toml``). ``make signoff
+SIGNOFF_LEVELS=quickack`` ran once in a clean checkout of that commit with
+an empty ``build/``. It rebuilt the layouts and views of releases 1.0 and
+1.1 with their checksums and signed off release 1.2's layout, the locked
+limits compared: SIGNOFF PASS, 29 checks, its ``frozen`` table 8 of 8 and
+its goals 10 of 10, and the own checks 13 of 13 (run record Sign-off runs,
+section Release 1.2 run). Releases 1.0 and 1.1 were not signed off again in
+that run; their sign-off stands from the release 1.1 run.
+
+The ECO adds 82 cells: the register and its read-back in the receive
+ingress, the banks' copy in the clock-gated group of ``bank_mss``, five
+spine buffers, and eight cells in each bank. It takes out 118 fill and decap
+cells under them, fills the gaps beside them again, and reroutes the nets
+whose pins changed. One existing gate, the last of release 1.1's worst setup
+path, took its SLVT flavour in place to keep that path's slack. No other
+cell moved or changed, which the ``frozen`` check shows. The equivalence
+checker proves the ECO's netlist against the patched RTL's own synthesis
+register by register, and that synthesis against the patched RTL, both with
+scan held off. The run record Quick-ACK ECO on the release 1.1 layout gives
+the trials and the cells by kind and unit.
+
+``make qa-views`` builds the hand-off views into
+``build/quickack/handoff/``:
+
+===========================  ====================================================================
+view                         SHA-256
+===========================  ====================================================================
+``oldmeldrum_ack.gds``       60eee57a8787ce83f5b34fded9da53c64e2ec0ff7af1db925997c643d0eac507
+``oldmeldrum_ack.v``         e73d5170c436e43f826d188050de776dd1f1febea243f00f4c1ec58a6a650e89
+===========================  ====================================================================
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the release 1.2 run; SRAM timing and power, and with them the IR drops
+and virus power, are estimates.
+
+=============================================  ===================  ====================
+target                                         limit                release 1.2
+=============================================  ===================  ====================
+setup slack, SS to FF, both modes              >= +38.974 ps        +39.002 ps
+hold slack, SS to FF, both modes               >= +10.128 ps        +10.179 ps
+worst static drop at virus power, VDD / VSS    <= 4.6 mV            4.59 / 4.56 mV
+virus power                                    <= 199.30 mW         197.4 mW
+idle against sustained standard-cell power     <= 11.3%             11.3%
+``core_clk`` skew over register clock pins     <= 60 ps             19.8 ps SS, 20.8 FF
+router violations / global route overflow      0 / <= 21            0 / 19
+event to ACK, ``QUICKACK`` set and clear       <= 12 cycles         11, 11
+same-connection interval, set and clear        <= 2 cycles          2, 2
+sustained load, ``QUICKACK`` clear             >= 0.99, 0.2475      1.00, 0.25
+sustained load, ``QUICKACK`` set               recorded             0.906, 0.130
+SLVT share of cells                            <= 28%               8.03%
+cells added                                    recorded             82
+=============================================  ===================  ====================
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout has no spare cells, so a later metal-only change is not
+  possible; release 1.2 is an all-layer ECO.
+- The incremental global route stored no congestion markers of its own,
+  and the overflow of 19 is release 1.1's report.
+- The bench's four-bank build misses the eight-bank targets in the
+  existing runs ``sustained`` (0.886 events and 0.126 lines a cycle) and
+  ``virus``; the quick-ACK tests pass at that size.
+- The valid-bit clear of write-back shows at the ports only in cycle
+  timing, and one directed case catches its removal.
+- The open items of release 1.1 below hold for release 1.2 too, the hold
+  path on the snoop's scan shift among them (+10.179 ps).
+
 Release 1.1
 -----------
 
