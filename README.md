@@ -10,15 +10,49 @@ consumption pointer, and each open request is answered on the same output.
 It runs at 1.25 GHz and is built flat in ASAP7 with 24 SRAM macros. The chip
 carries two instances.
 
-![Routed layout of release 1.1](doc/images/release11/layout_small.png)
+![Routed layout of release 1.2](doc/images/release12/layout_small.png)
 
-The picture shows the routed layout of release 1.1: the eight bank tiles in
+The picture shows the routed layout of release 1.2 (commit `9135147`, GDS
+`60eee57a`, `make qa-images`): the eight bank tiles in
 two tiers, each tile two 256x128 context SRAMs around its logic column with
 the 256x34 deadline SRAM at the spine end, the logic cells in blue with the
 clock buffers and gates in orange, fill and decap in light grey, the M5, M6
 and M7 supply straps and the 35 bump pads.
 
 ## Releases
+
+**Release 1.2** is commit `9135147`: release 1.1's routed layout with a
+functional ECO that adds the register `ACK_CTRL` at `0x05` and its
+`QUICKACK` mode, in which every in-order segment gets an immediate ACK
+(level `oldmeldrum_ack_quickack`). The RTL and bench change stands as
+patches in `eco/quickack`, and the netlist edit is the script
+`eco/quickack_eco.tcl` on release 1.1's database. `make signoff
+SIGNOFF_LEVELS=quickack` in a clean checkout of that commit, with an empty
+`build/` and the locked limits compared, gave **SIGNOFF PASS** for release
+1.2's layout (29 checks, frozen 8 of 8, goals 10 of 10) and the own checks
+13 of 13. The same run rebuilt the layouts of releases 1.0 and 1.1 and
+their views with the checksums of their release notes, but did not sign
+them off again; their sign-off stands from the release 1.1 run. After
+`9135147` only documents, run records, pictures, the checksum list and the
+CI install line changed. It is the current release; its hand-off views
+are `make qa-views`.
+
+The ECO adds 82 cells, two of them scan flops on chain 6, takes out 118
+fill and decap cells under them and gives one existing gate its SLVT
+flavour to keep release 1.1's setup slack; nothing else moved. The
+equivalence checker proves its netlist against the patched RTL (through
+the patched RTL's own synthesis, register by register), and sign-off's
+`rtl` and `equiv` checks agree. Setup is +39.002 ps and hold +10.179 ps,
+both at least release 1.1's. The run record Quick-ACK ECO on the release
+1.1 layout gives the trials, among them why the change is made at the C2
+register of `data_send` and at write-back rather than on the C1 nets of
+the plan.
+
+![Windows around the ECO's cells](doc/images/release12/eco_cells.png)
+
+Twelve windows around release 1.2's added cells (red), each in release 1.1
+(left) and release 1.2 (right): the receive ingress, the copy in the top,
+the spine buffers and the eight banks.
 
 **Release 1.1** is commit `c96f8dd`: release 1.0's routed layout with an IR
 ECO (`eco/`, level `oldmeldrum_ack_eco`). `make signoff` in a clean
@@ -66,6 +100,7 @@ folder and the first 12 digits of its GDS checksum.
 |---|---|---|---|---|
 | 1.0 | `build/pnr` | `7e61dc73739b` | [layout](doc/images/release10/layout.png) | [routing](doc/images/release10/routing.png) |
 | 1.1 | `build/eco` | `5df9a4258d52` | [layout](doc/images/release11/layout.png) | [routing](doc/images/release11/routing.png) |
+| 1.2 | `build/quickack/layout` | `60eee57a8787` | [layout](doc/images/release12/layout.png) | [routing](doc/images/release12/routing.png) |
 
 The layout is drawn by KLayout from the DEF's cells and macros and the GDS's
 M5 to M7 straps (shapes at least 0.1 um wide). The density map divides the
@@ -76,38 +111,42 @@ and the SRAMs carry almost no signal wires.
 `make qa-images` draws release 1.2 from `build/quickack/layout` (`QA_LAYOUT`)
 into `doc/images/release12`: the same two pictures, and a grid of windows
 around the cells listed in the layout's `eco_cells.tsv`, each window in
-release 1.1 beside release 1.2 with the added cells in red. Release 1.2 has
-no layout yet, so no picture of it is committed. `make layout-images-fault`
-shows that a missing or cut layout and a wrong cell list fail.
+release 1.1 beside release 1.2 with the added cells in red. The release 1.2
+pictures come from the layout of `9135147` (GDS `60eee57a`, the release
+run's checksum). `make layout-images-fault` shows that a missing or cut
+layout and a wrong cell list fail. The IR maps of release 1.2's run are
+[VDD](doc/images/release12/ir_vdd.png) and [VSS](doc/images/release12/ir_vss.png).
 
 ## Targets and results
 
-Both columns come from the one clean-checkout run of `make signoff` on
-`c96f8dd` (run record Sign-off runs, section Release 1.1 run): the release
-1.0 column from the release layout's sign-off and own checks, which gave
-release 1.0's figures again, and the release 1.1 column from the ECO's. SRAM
+The release 1.0 and 1.1 columns come from the one clean-checkout run of
+`make signoff` on `c96f8dd` (run record Sign-off runs, section Release 1.1
+run): the release 1.0 column from the release layout's sign-off and own
+checks, which gave release 1.0's figures again, and the release 1.1 column
+from the IR ECO's. The release 1.2 column comes from the run on `9135147`
+(section Release 1.2 run), whose goals are release 1.1's setup and hold. SRAM
 timing rests on slow and fast views scaled from the kit's typical-only
 placeholder, and SRAM power on the stated 6 and 2 mW, so those figures, the
 IR drops and virus power among them, are estimates.
 
-| target | limit | release 1.0 | release 1.1 | by |
-|---|---|---|---|---|
-| setup slack, SS and FF with 5% OCV, both modes | >= 0 | +38.974 ps | +38.974 ps | sign-off `slack` |
-| hold slack, SS and FF, both modes | >= 0; ECO goal >= +10.1 ps | +10.150 ps | +10.128 ps | sign-off `slack` |
-| SLVT share of cells | <= 28% | 8.02% | 8.02% | `make vt-share` |
-| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | sign-off `ir` |
-| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.56 mV | sign-off `ir`, `make eco-ir-aim` |
-| virus power | ECO goal <= 199.30 mW | 197.33 mW | 197.37 mW | sign-off `power` |
-| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% | `make power-report` |
-| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 FF | 19.8 ps SS, 20.8 FF | `make skew-report` |
-| core_clk port skew over the port registers, func mode, sign-off | <= 40 ps | 11.1 ps | 11.8 ps | sign-off `clocks` |
-| router violations / global route overflow | 0 / ECO <= 21 | 0 / 25 | 0 / 19 | router log, `make eco-overflow` |
-| event to ACK, uncontended | <= 12 cycles | 11 | 11 | bench `+test=latency` |
-| same-connection interval | <= 2 cycles | 2 | 2 | bench `+test=same_connection` |
-| sustained load | >= 0.99 events, 0.2475 lines a cycle | 1.00, 0.25 | 1.00, 0.25 | bench `+test=sustained` |
-| die area (frozen outline 332.316 x 222.48 um) | <= 74,000 um2 | 73,934 um2 | 73,934 um2 | sign-off `goals` |
-| cells (synthesized) | about 80,000 | 92,583 | 92,583 | sign-off `size` |
-| utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | 56.7% placed, 58.9% routed | `make utilization` |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | by |
+|---|---|---|---|---|---|
+| setup slack, SS and FF with 5% OCV, both modes | >= 0; release 1.2 goal >= +38.974 ps | +38.974 ps | +38.974 ps | +39.002 ps | sign-off `slack` |
+| hold slack, SS and FF, both modes | >= 0; goals >= +10.1 ps (1.1), +10.128 ps (1.2) | +10.150 ps | +10.128 ps | +10.179 ps | sign-off `slack` |
+| SLVT share of cells | <= 28% | 8.02% | 8.02% | 8.03% | `make vt-share` |
+| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | 0.79% | sign-off `ir` |
+| worst static drop at virus power, VDD / VSS | ECO aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.56 mV | 4.59 / 4.56 mV | sign-off `ir`, `make eco-ir-aim` |
+| virus power | ECO goal <= 199.30 mW | 197.33 mW | 197.37 mW | 197.4 mW | sign-off `power` |
+| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% | 11.3% | `make power-report` |
+| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 FF | 19.8 ps SS, 20.8 FF | 19.8 ps SS, 20.8 FF | `make skew-report` |
+| core_clk port skew over the port registers, func mode, sign-off | <= 40 ps | 11.1 ps | 11.8 ps | 11.8 ps | sign-off `clocks` |
+| router violations / global route overflow | 0 / ECO <= 21 | 0 / 25 | 0 / 19 | 0 / 19 | router log, `make eco-overflow` |
+| event to ACK, uncontended | <= 12 cycles | 11 | 11 | 11, and 11 with `QUICKACK` set | bench `+test=latency` |
+| same-connection interval | <= 2 cycles | 2 | 2 | 2, and 2 with `QUICKACK` set | bench `+test=same_connection` |
+| sustained load | >= 0.99 events, 0.2475 lines a cycle | 1.00, 0.25 | 1.00, 0.25 | 1.00, 0.25 (0.906, 0.130 with `QUICKACK` set, recorded) | bench `+test=sustained` |
+| die area (frozen outline 332.316 x 222.48 um) | <= 74,000 um2 | 73,934 um2 | 73,934 um2 | 73,934 um2 | sign-off `goals` |
+| cells (synthesized) | about 80,000 | 92,583 | 92,583 | 92,583 and 82 added by the ECO; sign-off counts 90,869 in the patched RTL's own synthesis | sign-off `size` |
+| utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | 56.7% placed, 58.9% routed | 56.7% placed, 58.9% routed | `make utilization` |
 
 The ECO keeps release 1.0's netlist and cell places, so its area, cell
 count and utilization are release 1.0's. Sign-off's bench, coverage, mutant
@@ -119,6 +158,18 @@ The release 1.0 overflow of 25 is its global route's final congestion
 report; 21 was the figure of an earlier layout, and the ECO is held to it.
 
 ## Status
+
+These are closed in release 1.2:
+
+- the quick-ACK mode as a functional ECO on release 1.1's routed database,
+  signed off with release 1.1's setup and hold as goals, its netlist proved
+  against the patched RTL, and its four design review findings covered
+  (Design review, section Release 1.2 plan)
+- the layout pictures, which now show cells, straps and routing density
+- the drop-aim check, which no longer needs the plotting package: `make
+  eco-ir-aim IR_PYTHON=python3` and `make qa-ir-aim IR_PYTHON=python3`,
+  with a Python that lacks it, passed on the runs of releases 1.1 and 1.2
+  (VDD 4.59 mV, VSS 4.56 mV)
 
 These are closed in release 1.1:
 
@@ -133,6 +184,26 @@ These are closed in release 1.1:
 - the hand-off views, the three reports and the integration notes
 
 These remain open or weak:
+
+- The layout has no spare cells, so a metal-only change is not possible;
+  release 1.2 is an all-layer ECO.
+- Release 1.2's run signed off its own layout only; releases 1.0 and 1.1
+  were rebuilt with their checksums in it, and their sign-off stands from
+  the release 1.1 run (`make signoff` with the default `SIGNOFF_LEVELS`
+  signs off all three, which takes about 4 hours).
+- The quick-ACK ECO gives one existing gate (`_161682_`, the last gate of
+  release 1.1's worst setup path) its SLVT flavour, a repair outside its
+  own cells, because the new clock loads and wires cost that path 0.001 ps.
+- The change enters each bank at the C2 register of `data_send` and at
+  write-back, not only through flags registered at R as the plan had it,
+  because synthesis built each bank's deadline logic differently (run
+  record Quick-ACK ECO on the release 1.1 layout). C1 still writes the
+  armed entry, which write-back stores invalid; that clear shows at the
+  ports only in cycle timing.
+- The ECO's incremental global route stored no congestion markers of its
+  own; the overflow of 19 is release 1.1's report.
+- The four-bank bench misses the eight-bank targets in the runs
+  `sustained` and `virus`; the quick-ACK tests pass at that size.
 
 - Hold is 0.022 ps below release 1.0's, on the snoop's scan shift path,
   where new metal crosses a `coh_clk` tree net on another layer; it meets
@@ -177,7 +248,7 @@ to a cache folder.
 eco-reports`) and `make test` also need these Debian packages, which
 `.ci/run` installs too:
 
-    apt-get install make python3 python3-numpy python3-matplotlib bc tcl git
+    apt-get install make python3 python3-numpy python3-matplotlib bc tcl git patch
 
 | package | used by |
 |---|---|
@@ -188,6 +259,7 @@ eco-reports`) and `make test` also need these Debian packages, which
 | `bc` | the run times printed by the simulator rules |
 | `tcl` | `tclsh`, with which the floorplan check reads the flow settings |
 | `git` | the commit that each report names |
+| `patch` | release 1.2's RTL and bench patches (`make qa-src`) |
 
 The IR map and the pictures run with the system Python (`IR_PYTHON` and
 `PICTURE_PYTHON`, both `/usr/bin/python3`), which holds the plotting package
@@ -198,18 +270,20 @@ diffutils, findutils) are not listed.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: sign-off function checks with coverage and mutants, synthesis, equivalence, placement, the floorplan, slack and threshold checks with their fault cases, the IR ECO stage with its slack, router and overflow checks, the reports' layout check with its fault cases, and the early constraint checks; it ends with one "N passed, N failed" line |
+| `make test` | what CI runs: sign-off function checks with coverage and mutants, synthesis, equivalence, placement, the floorplan, slack and threshold checks with their fault cases, the IR ECO stage with its slack, router and overflow checks, the reports' layout check with its fault cases, release 1.2's bench, function checks, ECO stage, frozen exceptions and both equivalence links with their fault cases, and the early constraint checks; it ends with one "N passed, N failed" line |
 | `make bench` | the twelve testbench runs on the RTL, three of them with a directed review case after a core reset |
 | `make synth`, `make place`, `make final`, `make gds`, `make images` | the flow stage by stage; each stage reruns only when its inputs' content changes |
 | `make release-images`, `make qa-images` | the layout and routing density pictures of releases 1.0 and 1.1, and of release 1.2 with windows around its added cells (`make layout-images PICTURE_LAYOUT=...` for any layout folder) |
 | `make scan-sim`, `make four-state` | scan shift through every chain and the four-state run on the routed netlist |
-| `make signoff` | the whole sign-off of release 1.0's layout and then of the ECO's, each recorded in `runs/signoff.csv` and followed by the own checks |
+| `make signoff` | the rebuilt views of all three releases against `runs/release_checksums.txt`, then the whole sign-off of each level in `SIGNOFF_LEVELS` (`release eco quickack` by default), each recorded in `runs/signoff.csv` and followed by its own checks |
 | `make eco-final`, `make eco-gds`, `make eco-images` | the IR ECO on the routed release 1.0 layout, in `build/eco/`, its GDS and the spine window |
 | `make eco-signoff` | the ECO's sign-off (`signoff/oldmeldrum_ack_eco.toml`) and its own checks, the 4.6 mV drop aim among them |
 | `make views`, `make eco-views` | the hand-off views of release 1.0 in `build/handoff/` and of the ECO's layout in `build/eco_handoff/`, with their checksums (`make view-checksums`, `make eco-view-checksums`) |
 | `make ir-spots` | the 20 worst cells of each rail from a sign-off run (`IR_RUN`), with what limits each, and a comparison with an earlier run (`SPOTS_BEFORE`) |
 | `make ir-map reports` | the IR maps and the three reports from a sign-off run (`SIGNOFF_RUN`, `IR_RUN`) |
 | `make eco-reports` | the ECO's IR maps and the three reports of release 1.1 from the ECO's sign-off run (`ECO_RUN`) and own checks |
+| `make qa-final`, `make qa-gds`, `make qa-views`, `make qa-signoff` | release 1.2's quick-ACK ECO on release 1.1's layout in `build/quickack/layout`, its GDS and views, and its sign-off (`signoff/oldmeldrum_ack_quickack.toml`) with its own checks |
+| `make qa-equiv`, `make qa-equiv-fault` | the patched RTL's synthesis against the patched RTL and the ECO netlist against that synthesis, and where release 1.1's netlist differs |
 | `make qa-bench` | release 1.2's quick-ACK patches applied to copies in `build/quickack/src` (`make qa-src`), and every run of `eco/quickack/design.json` on them; `BANKS=4` runs a four-bank build |
 
 ## Documents
