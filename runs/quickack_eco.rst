@@ -93,6 +93,14 @@ clock tree by 0.1 to 25 aF, which moves the path by 0.001 ps. The path's last
 gate (``_161682_``, AO221x1, which drives that register alone) took the SLVT
 flavour of the same footprint, and its routes stayed.
 
+The new enable of the copy group's two clock gates (``clockgate$_35`` and
+``clockgate$_36``) is timed by sign-off as a clock-gating check at the
+gates' ``ENA`` pins. In the release 1.2 run its worst setup slack is
++85.9 ps at SS (from ``bank_mss[1]``, a path of release 1.1) and its worst
+hold slack +100.4 ps at FF, from ``u_rx.quickack``. The cells were sized
+by hand for their paths, and the stage runs no timing repair; the final
+stage's timing and sign-off's slack check are the measure of that.
+
 Cells added
 -----------
 
