@@ -99,8 +99,8 @@ release-checksums: views eco-views qa-views
 # A list with one digit of release 1.0's GDS changed must fail.
 release-checksums-fault: views
 	@mkdir -p $(BUILD)/faults
-	@sed '/^1.0 oldmeldrum_ack.gds/s/ 7/ 8/' runs/release_checksums.txt > $(BUILD)/faults/release_checksums.txt
-	@if python3 scripts/release_checksums.py $(BUILD)/faults/release_checksums.txt 1.0=$(VIEW_DIR) 1.1=$(VIEW_DIR) \
+	@grep '^1.0 ' runs/release_checksums.txt | sed '/^1.0 oldmeldrum_ack.gds/s/ 7/ 8/' > $(BUILD)/faults/release_checksums.txt
+	@if python3 scripts/release_checksums.py $(BUILD)/faults/release_checksums.txt 1.0=$(VIEW_DIR) \
 		> $(BUILD)/faults/release_checksums.log 2>&1; then \
 		echo "the checksum check passed a changed GDS checksum"; exit 1; fi
 	@grep -q "release 1.0 oldmeldrum_ack.gds .* DIFFERS" $(BUILD)/faults/release_checksums.log \
