@@ -101,6 +101,16 @@ hold slack +100.4 ps at FF, from ``u_rx.quickack``. The cells were sized
 by hand for their paths, and the stage runs no timing repair; the final
 stage's timing and sign-off's slack check are the measure of that.
 
+Release 1.1's netlist fails the same check (``make qa-equiv-fault``, in
+CI). The checker cannot pair the two new registers, ``u_rx.quickack`` and
+``bank_quickack``, and finds ``wb_dl[16]`` and ``wb_dl[33]`` of every bank
+different, 16 registers, all named by the change. It also reports 292
+points under pairings that it tried between unlike registers, which the
+script leaves out, and the verdict is INCONCLUSIVE, not a pass. The
+points that rest on the missing registers (``c2_data_send``, the length
+flag, the response word's bit 0) are not compared in full, so they are
+not listed.
+
 Cells added
 -----------
 
