@@ -33,8 +33,9 @@ SIGNOFF_LEVELS=quickack` in a clean checkout of that commit, with an empty
 13 of 13. The same run rebuilt the layouts of releases 1.0 and 1.1 and
 their views with the checksums of their release notes, but did not sign
 them off again; their sign-off stands from the release 1.1 run. After
-`9135147` only documents, run records, pictures, the checksum list and the
-CI install line changed. It is the current release; its hand-off views
+`9135147` only documents, run records, pictures, the checksum list, the
+CI install line and the checksum check's fault case changed; no input of a
+layout did. It is the current release; its hand-off views
 are `make qa-views`.
 
 The ECO adds 82 cells, two of them scan flops on chain 6, takes out 118
