@@ -205,6 +205,12 @@ These remain open or weak:
   own; the overflow of 19 is release 1.1's report.
 - The four-bank bench misses the eight-bank targets in the runs
   `sustained` and `virus`; the quick-ACK tests pass at that size.
+- `make qa-equiv-fault` is not steady. In the CI run of `663f6fe` the
+  equivalence checker ended release 1.1's netlist INCONCLUSIVE without its
+  list of differing points, so the target failed, as a check that cannot
+  show its points must (46 of 47 targets passed). In the run before it,
+  the list named `wb_dl[16]` and `wb_dl[33]` of every bank and the two
+  missing registers.
 
 - Hold is 0.022 ps below release 1.0's, on the snoop's scan shift path,
   where new metal crosses a `coh_clk` tree net on another layer; it meets
