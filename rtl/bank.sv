@@ -436,7 +436,9 @@ module bank
     c1_seq_last <= r_seq + 32'(r_len) - 32'd1;
     c1_tsval <= r_tsval;
     c1_len_zero <= r_len == 16'd0;
-    c1_len_ge_mss <= r_len >= mss_q || quickack;   // an armed in-order segment is sent at any length
+    // Compared with mss, which mss_q takes at this edge, so that the length test
+    // and the threshold of one segment use the same MSS.
+    c1_len_ge_mss <= r_len >= mss || quickack;   // an armed in-order segment is sent at any length
     c1_open_buf_log2 <= r_len[7:4];
     c1_open_wscale <= r_len[3:0];
     c1_ctx <= r_ctx_a ? wb_ctx : r_sram_ctx;
@@ -507,6 +509,7 @@ module bank
   logic window_open;
   logic acceptable;
   logic context_open;
+  logic pointer_unset;
   logic armed;
   logic data_live;
   logic advance_full;
@@ -529,7 +532,8 @@ module bank
   assign last_inside = !last_before && last_past_edge[31];
   assign window_open = |ctx.rcv_wnd;
   assign acceptable = c1_len_zero ? (window_open ? start_inside : start_zero) : window_open && (start_inside || last_inside);
-  assign context_open = ctx.dack != DACK_CLOSED;
+  assign context_open = ctx.dack == DACK_OPEN || ctx.dack == DACK_ARMED;
+  assign pointer_unset = ctx.dack == DACK_UNSET;
   assign armed = ctx.dack == DACK_ARMED;
   assign data_live = c1_kind.data && context_open;
   assign advance_full = data_live && window_open && !c1_len_zero && start_not_after && last_inside;
@@ -546,7 +550,8 @@ module bank
   assign timer_send = timer_expired && armed;
   assign pointer_take = c1_kind.pointer && !(context_open && pointer_stale);
   assign pointer_open = c1_kind.pointer && context_open;
-  assign open_apply = c1_kind.open && ctx.consumed == c1_seq;
+  // The init value of consumed was never a pointer, so it opens nothing.
+  assign open_apply = c1_kind.open && !pointer_unset && ctx.consumed == c1_seq;
   assign dl_write = data_arm || (data_send && armed) || timer_expired;
 
   // NEW DEADLINE ROW
@@ -579,7 +584,9 @@ module bank
     base_rcv_wnd = ctx.rcv_wnd;
     base_buf_log2 = ctx.buf_log2;
     base_wscale = ctx.wscale;
-    base_dack = ctx.dack == 2'b11 ? DACK_OPEN : ctx.dack;
+    base_dack = ctx.dack;
+    if (c1_kind.pointer && pointer_unset)
+      base_dack = DACK_CLOSED;
     if (open_apply) begin
       base_rcv_nxt = c1_seq;
       base_consumed = c1_seq;
@@ -595,7 +602,8 @@ module bank
       base_rcv_wnd = '0;
       base_buf_log2 = '0;
       base_wscale = '0;
-      base_dack = DACK_CLOSED;
+      if (!pointer_unset)
+        base_dack = DACK_CLOSED;
     end
   end
 
@@ -777,7 +785,7 @@ module bank
 
   assign write_slot = !slot_even && wb_valid;
   assign ctx_addr = init_active ? init_row : slot_even ? issue_index[7:0] : wb_index[7:0];
-  assign ctx_wdata = init_active ? '0 : wb_ctx;
+  assign ctx_wdata = init_active ? {126'd0, DACK_UNSET} : wb_ctx;
 
   for (genvar j = 0; j < CTX_COUNT; j++) begin : g_context
     logic read_here;

@@ -33,6 +33,7 @@ package oma_pkg;
   localparam logic [1:0] DACK_CLOSED = 2'b00;
   localparam logic [1:0] DACK_OPEN   = 2'b01;
   localparam logic [1:0] DACK_ARMED  = 2'b10;
+  localparam logic [1:0] DACK_UNSET  = 2'b11;   // closed, no pointer since the init pass
 
   // BANK EVENT CODES
   localparam logic [1:0] EV_DATA  = 2'd0;
