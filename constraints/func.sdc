@@ -22,11 +22,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
 
 # TEST INPUTS
-# The flow sets TEST_INPUTS_FREE to 1 so that the shift paths get hold repair from this one file.
-if {!([info exists ::env(TEST_INPUTS_FREE)] && $::env(TEST_INPUTS_FREE))} {
-    # Functional mode holds scan shift and the test reset bypass off.
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
+# Scan shift and the test reset bypass are off. The shift constraints time
+# the chains.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
