@@ -28,7 +28,8 @@ floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 images: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
-# Both stages leave scan_en and test_mode free, so that shift paths are timed.
+# Both stages time the functional mode. Shift hold is repaired in the clock
+# tree stage, under the shift constraints.
 $(PNR_DIR)/floorplan.odb: $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_SETTINGS) $(PNR_SDC)) $(PNR_NETLIST).sha $(PNR_SRAM_SHA)
 	$(call pnr_stage,floorplan,)
 	grep -E 'FLW-00(12|20|28)' $(PNR_DIR)/floorplan.log
