@@ -241,10 +241,9 @@ Open items
   meets the ECO's goal of +10.1 ps.
 - The ECO's drops stand close to the aim of 4.6 mV: 4.59 mV on VDD and
   4.56 mV on VSS.
-- The locked limits plan 160,000 cells, twice the 80,000 of the
-  requirements. The design has 92,583 in sign-off's count, which leaves
-  out the 24 SRAM macros that synthesis counts in its 92,607, and meets
-  either bar. It stands in the pending list.
+- The design has 92,583 cells in sign-off's count, which leaves out the 24
+  SRAM macros that synthesis counts in its 92,607. The size bar is 120,000,
+  1.5 times the planned 80,000.
 - The clock tree stage ends at -21.0 ps of setup on one input path, which
   the routing stage recovers. It stands in the pending list.
 - Four mutants survive: ``turn_snoop`` inverted, which changes only an
