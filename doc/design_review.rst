@@ -44,8 +44,9 @@ that covers each finding.
        for a connection that does not exist. Lines kept in the FIFO through a
        core reset did the same for every connection.
      - high
-     - ``dack`` code 00 means closed. The init pass and ``CLOSE`` write it,
-       and a closed context takes pointer updates without sending anything.
+     - ``dack`` codes 00 and 11 mean closed. ``CLOSE`` writes 00 and the
+       init pass 11, and a closed context takes pointer updates without
+       sending anything.
      - ``+test=reset_core`` (core reset with a full FIFO, then the first
        line with one connection open)
    * - 3

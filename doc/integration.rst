@@ -22,8 +22,9 @@ and scan on the fourth.
 - The transmit header builder lies across the port slice to the east.
 - The coherence agent's link arrives at the north edge, where the snoop pins
   span about 42 um over the north channel.
-- Clock, reset and scan come in at the south edge, within 4 um of the south
-  centre.
+- ``core_clk``, ``core_rst_n`` and the scan and test pins come in at the
+  south edge, within 4 um of the south centre, and ``coh_clk`` and
+  ``coh_rst_n`` at the north edge with the snoop pins.
 
 The tables below are generated from the final DEF by ``make pin-table``.
 The LEF view gives every pin shape.
@@ -124,8 +125,10 @@ Clocks
 
 ``core_clk`` (1.25 GHz) enters at the south centre and ``coh_clk`` (1.0 GHz)
 at the north centre. They are asynchronous to each other, and the block
-needs no phase relation between them or between the two instances. In scan
-shift both run at 100 MHz.
+needs no phase relation between them or between the two instances. The
+``coh_clk`` period must lie between 0.75 and 1.4 ``core_clk`` periods (1.25
+at the rated clocks). Either clock may stop outside a reset, and the work on
+its side waits for it. In scan shift both run at 100 MHz.
 
 Snoop agent
 -----------
@@ -162,8 +165,9 @@ explains.
   earlier connection.
 - Wait for the open response. Kind 4 means the connection is open. On
   kind 5, write the slot again and send ``OPEN`` again. Kind 5 comes back
-  when the line has not yet reached the block, or reached it while the
-  earlier connection on the slot was still open.
+  when the line has not yet reached the block, reached it while the
+  earlier connection on the slot was still open, or when no line of the
+  slot has reached it since a core reset.
 - Responses of kinds 4 and 5 share the ACK output with TCP ACK descriptors,
   and the consumer of ``ack_data`` passes them to the host by ``kind``, as it
   does register responses.
@@ -197,9 +201,10 @@ the Oldmeldrum-ACK specification, section Minimum reset lengths.
   and then raises ``rx_ready`` and sets ``STATUS`` bit 0. The parser should
   wait for ``rx_ready`` rather than count cycles. Every connection is then
   closed and must be opened again, as in Opening and closing connections.
-  Lines left in the snoop FIFO at the reset are still applied, and the
-  check that ``OPEN`` makes keeps their pointers out of the new
-  connections.
+  An ``OPEN`` is refused (kind 5, ``ack`` 0) until a line that carries its
+  slot has been applied after the reset. Lines left in the snoop FIFO at
+  the reset are applied first, and the check that ``OPEN`` makes keeps
+  their pointers out of the new connections.
 - After ``coh_rst_n`` the agent waits for credits and replays the region, as
   above. The contexts are kept.
 

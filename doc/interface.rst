@@ -132,8 +132,8 @@ address    name              bits   reset       function
 ``0x00``   ``ID``            32     0x41434B08  read only; bits 7:0 give ``BANKS``
 ``0x01``   ``MSS``           16     1460        maximum segment size in bytes, for the ACK rules and silly-window avoidance; must not be 0
 ``0x02``   ``DACK_TIMEOUT``  15     12000       delayed-ACK timeout in ticks
-``0x03``   ``TICK_LEN``      16     16          tick length in units of 256 ``core_clk`` cycles; writes below 16 set 16
-``0x04``   ``STATUS``        32     0           read only; bit 0 is 1 once the init pass has ended
+``0x03``   ``TICK_LEN``      16     16          tick length in units of 256 ``core_clk`` cycles; writes below 16 set 16. A write takes effect at once, and the rest of the running tick is counted at the new length.
+``0x04``   ``STATUS``        32     0           read only; bit 0 is 1 once the init pass has ended, bits 31:1 read 0
 ``0x05``   ``ACK_CTRL``      1      0           bit 0 is ``QUICKACK``, immediate ACKs for in-order data
 =========  ================  =====  ==========  ==========================================================
 
@@ -163,18 +163,21 @@ field          bits  content
 ``rcv_wnd``    22    bytes from ``rcv_nxt`` to the last advertised right edge
 ``buf_log2``   4     the buffer is ``4096 << buf_log2`` bytes
 ``wscale``     4     window scale shift
-``dack``       2     00 closed, 01 open with no ACK owed, 10 delayed ACK armed
+``dack``       2     00 closed, 01 open with no ACK owed, 10 delayed ACK armed, 11 closed with no pointer since the init pass
 =============  ====  =============================================================
 
-Code 11 is never written, and reads as 01. A closed context has ``dack`` =
-00 and every field other than ``consumed`` zero. The init pass that follows a
-core reset writes every context all zero. ``CLOSE`` writes the closed
-context and keeps ``consumed``, which pointer updates go on setting while the
-connection is closed (see "Pointer updates"). Each connection also has a
-deadline entry: a valid bit and a 16-bit tick.
+A closed context has ``dack`` = 00 or 11 and every field other than
+``consumed`` zero. The init pass that follows a core reset writes every
+context with ``dack`` = 11 and every other field zero, and the first pointer
+update of the context sets ``consumed`` and ``dack`` = 00. ``CLOSE`` writes
+the closed context and keeps ``consumed`` and code 11, and pointer updates go
+on setting ``consumed`` while the connection is closed (see "Pointer
+updates"). Each connection also has a deadline entry: a valid bit and a
+16-bit tick.
 
-``OPEN`` is applied only when the context's ``consumed`` equals ``seq``,
-whatever the context's state. It then writes ``rcv_nxt`` = ``consumed`` =
+``OPEN`` is applied only when ``dack`` is not 11 and the context's
+``consumed`` equals ``seq``, so it matches only a pointer that a snooped line
+carried. It then writes ``rcv_nxt`` = ``consumed`` =
 ``seq``, ``ts_recent`` = ``tsval``, ``buf_log2`` and ``wscale`` as clamped,
 ``rcv_wnd`` = the buffer size, and ``dack`` = 01, and sends an open accepted
 response (kind 4). Otherwise the context is left as it is, and an open
@@ -192,7 +195,8 @@ an ``OPEN`` accepted after it starts from the right pointer. Lines still on
 their way from an earlier connection on the slot, or left in the snoop FIFO
 by a core reset, reach the context before the new line and are overwritten
 by it. When the response is kind 5 (the new line has not yet been applied,
-or it met the old connection still open and was taken as stale), the host
+no line of the slot has been applied since a core reset, or the new line met
+the old connection still open and was taken as stale), the host
 writes the slot again and sends ``OPEN`` again. A connection is closed with
 ``CLOSE`` before its slot is reused.
 
@@ -242,9 +246,10 @@ nothing changes. For an open context, with ``W`` = ``rcv_wnd``,
    passes it.
 3. Timestamp (RFC 7323, section 4.3). When the segment is acceptable,
    ``s <= 0``, ``dack`` was 01 before the event and ``tsval - ts_recent >= 0``
-   (signed), ``ts_recent`` becomes ``tsval``. While a delayed ACK is armed
-   the last ACK sent lies before ``rcv_nxt``, so the echoed timestamp stays
-   that of the earliest unacknowledged segment.
+   (signed), ``ts_recent`` becomes ``tsval``. While ``dack`` is 10,
+   ``ts_recent`` is kept. RFC 7323 would also take a newer ``tsval`` from a
+   segment that starts at or before the last ACK sent, but the context does
+   not hold that number, so the ACK echoes the older timestamp.
 4. ACK choice. The segment is in order when it is acceptable, ``len`` > 0,
    ``s`` = 0 and ``e <= W``.
 
@@ -277,7 +282,8 @@ Pointer updates
 ---------------
 
 Each snooped line gives one pointer update to each of its eight connections.
-For a closed context ``consumed`` becomes ``p``, and nothing is sent. For an
+For a closed context ``consumed`` becomes ``p``, ``dack`` 11 becomes 00, and
+nothing is sent. For an
 open context a pointer ``p`` with ``p - consumed < 0`` (signed) is stale and
 leaves ``consumed`` as it is; otherwise ``consumed`` becomes ``p``. The
 window is then recomputed, stale pointer or not, and if the right edge moved a window-update ACK (kind 3) is
@@ -300,8 +306,11 @@ reads the context and entry again:
   sent.
 
 A delayed ACK therefore leaves between ``DACK_TIMEOUT - 1`` and
-``DACK_TIMEOUT + 1`` ticks after the segment that armed it, plus the queueing
-of the timer event in its bank. ``DACK_TIMEOUT`` must stay below
+``DACK_TIMEOUT + 1`` ticks after the segment that armed it, plus at most
+about 64 cycles for the sweep to reach its entry and the timer event to
+issue. That bound holds while the bank's timer queue drains. It leaves out
+the cycles in which the timer event finds no room in the bank's ACK queue,
+such as the cycles with ``ack_ready`` low. ``DACK_TIMEOUT`` must stay below
 2^15 ticks.
 
 Register responses
@@ -350,7 +359,9 @@ Throughput and latency
   transfer is cycle 0), and never more than 12, with ``QUICKACK`` set or
   clear.
 - With uniform random connections and ``QUICKACK`` clear the block sustains
-  one receive event per cycle and one snooped line every four cycles.
+  one receive event per cycle and one snooped line every four cycles. The
+  load holds no timer events, and a short ``DACK_TIMEOUT`` adds them as
+  contention.
 - With ``QUICKACK`` set the same load asks for one ACK per receive event
   plus the window updates of the snooped lines. That is more than the one
   descriptor per cycle that the ACK port carries, so the room rule of the ACK
@@ -361,17 +372,20 @@ Resets
 ------
 
 Both resets are asynchronous inputs, active low, synchronized inside the
-block. Both clocks must run during a reset.
+block. Both clocks must run during a reset. The ``coh_clk`` period must lie
+between 0.75 and 1.4 ``core_clk`` periods (1.25 at the rated clocks).
 
 ==================  ======================================================================================
 event               effect
 ==================  ======================================================================================
 ``core_rst_n``      The core domain is cleared: queues, pipelines, registers, the tick counter and the
 alone               ACK output. The snoop FIFO is neither popped nor cleared, and the credit link keeps
-                    running. After release an init pass writes an all-zero context and an empty deadline
-                    entry for every connection (256 cycles); ``rx_ready`` then rises. Lines left in the
-                    FIFO are applied after the init pass, in order, possibly after the first ``OPEN``
-                    events; the host reopens each connection as in "Opening a connection".
+                    running. After release an init pass writes a closed context with ``dack`` = 11 and an
+                    empty deadline entry for every connection (256 cycles); ``rx_ready`` then rises. Lines
+                    left in the FIFO are applied after the init pass, in order, ahead of every later line.
+                    The host reopens each connection as in "Opening a connection". Until a line that
+                    carries the connection's slot has been applied, its ``OPEN`` is refused with ``ack``
+                    = 0.
 ``coh_rst_n``       The FIFO and the credit state are cleared; the agent restarts with no credits, and
 alone               eight credits are returned after release. The core domain keeps its contexts and
                     registers, ``ACK_CTRL`` among them.

@@ -148,8 +148,10 @@ Open items of release 1.2
 - The incremental global route stored no congestion markers of its own,
   and the overflow of 19 is release 1.1's report.
 - The bench's four-bank build misses the eight-bank targets in the
-  existing runs ``sustained`` (0.886 events and 0.126 lines a cycle) and
-  ``virus``; the quick-ACK tests pass at that size.
+  existing runs ``sustained`` and ``virus``; the quick-ACK tests pass at
+  that size. One run of ``sustained`` (``make bench BANKS=4``, the bench's
+  uniform load at seed 1) gave 0.886 events and 0.126 lines a cycle, and
+  the figure moves with the mix and the seed.
 - The valid-bit clear of write-back shows at the ports only in cycle
   timing, and one directed case catches its removal.
 - The open items of release 1.1 below hold for release 1.2 too, the hold

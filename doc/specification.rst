@@ -111,6 +111,11 @@ An update issued in the even cycle *s* passes these stages.
      - write the context and deadline rows from the write-back register (odd
        cycle)
 
+Each bank registers its copy of ``MSS`` at the end of R, for the threshold
+in C1 and C2. The flag that compares ``len`` with ``MSS`` is registered at
+the same edge from the value that this copy takes, so the ACK choice and the
+threshold of one update see the same ``MSS``.
+
 Same-connection loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -179,7 +184,10 @@ never overtake earlier events of their connection. Both read the context
 like a data event: ``OPEN`` compares the stored ``consumed`` with its
 sequence and sends its response through the ACK queue, and ``CLOSE`` keeps
 ``consumed``. A closed context takes every pointer, so the pointer that
-``OPEN`` finds is the latest one that the snoop path has applied. Register reads and
+``OPEN`` finds is the latest one that the snoop path has applied. Code 11
+marks a context that no pointer has reached since the init pass, whose
+``consumed`` is the init value, and ``OPEN`` refuses it. The first pointer
+turns it into 00, and ``CLOSE`` keeps it. Register reads and
 writes stay in ``rx_ingress``.
 
 Timer events issue first, then receive and snoop events in turn. Serving the
@@ -389,8 +397,9 @@ specification, section Resets. Inside the block it comes to this.
 
 - ``core_rst_n`` clears the banks, queues, pipelines, ``rx_ingress``, the
   arbiter, the timebase and the core side of the fan-out. After release each
-  bank writes an all-zero context and an empty deadline row into every row of
-  all its SRAMs in parallel (256 cycles) and then raises ``init_done``.
+  bank writes a closed context with ``dack`` code 11 and an empty deadline
+  row into every row of all its SRAMs in parallel (256 cycles) and then
+  raises ``init_done``.
   ``rx_ready`` and FIFO pops wait for every bank's ``init_done``.
 - ``coh_rst_n`` clears the input registers, the FIFO write side and the
   credit state on ``coh_clk``, and the FIFO read side on ``core_clk``. After
@@ -406,7 +415,9 @@ distribution stage, so 3 or 4 cycles after the pin falls. The release
 follows the same path. The coherence reset needs the longest pulse, because
 the Gray pointer synchronizers of the FIFO have no reset. They settle at zero
 only if both sides of the FIFO are in reset together while each pointer copy
-crosses. The length is bounded in cycles of the slower clock.
+crosses. The two sides must leave reset in the order that the clock band
+of the Interface specification, section Resets, keeps, and the pulse length
+below covers only the flush of the Gray pointers.
 
 .. list-table::
    :header-rows: 1
