@@ -6,6 +6,7 @@ package oma_model_pkg;
   localparam int LINES = 512;
   localparam logic [31:0] ID_VALUE = 32'h41434B08;
   localparam int SEARCH_LIMIT = 20000;
+  localparam logic [1:0] DACK_NO_POINTER = 2'b11;   // closed, no pointer since the init pass
 
   // UPDATES AND CANDIDATE STATES
   typedef struct packed {
@@ -29,6 +30,18 @@ package oma_model_pkg;
   } candidate_t;
 
   // FIELD HELPERS
+  function automatic bit context_open(logic [1:0] dack);
+    return dack == DACK_OPEN || dack == DACK_ARMED;
+  endfunction
+
+  // The init pass leaves every context closed with no pointer
+  function automatic context_t init_context();
+    context_t c;
+    c = '0;
+    c.dack = DACK_NO_POINTER;
+    return c;
+  endfunction
+
   function automatic int unsigned buffer_bytes(logic [3:0] buf_log2);
     return 32'd4096 << buf_log2;
   endfunction
@@ -86,13 +99,16 @@ package oma_model_pkg;
     return c;
   endfunction
 
-  // A closed context keeps only consumed
+  // A closed context keeps only consumed and its closed code
   function automatic candidate_t normalised(candidate_t cand);
     logic [31:0] consumed;
-    if (cand.ctx.dack == DACK_CLOSED) begin
+    logic [1:0]  dack;
+    if (!context_open(cand.ctx.dack)) begin
       consumed = cand.ctx.consumed;
+      dack = cand.ctx.dack;
       cand.ctx = '0;
       cand.ctx.consumed = consumed;
+      cand.ctx.dack = dack;
       cand.arm_earliest = '0;
       cand.arm_latest = '0;
     end
@@ -128,7 +144,7 @@ package oma_model_pkg;
 
     case (op)
       OP_OPEN: begin
-        if (c.consumed == seq) begin
+        if (c.dack != DACK_NO_POINTER && c.consumed == seq) begin
           c = '0;
           c.rcv_nxt = seq;
           c.consumed = seq;
@@ -147,13 +163,15 @@ package oma_model_pkg;
       end
 
       OP_CLOSE: begin
-        c = '0;
-        c.consumed = cand.ctx.consumed;
+        if (c.dack != DACK_NO_POINTER) begin
+          c = '0;
+          c.consumed = cand.ctx.consumed;
+        end
       end
 
       OP_DATA: begin
-        if (c.dack != DACK_CLOSED) begin
-          dack_before = (c.dack == 2'b11) ? DACK_OPEN : c.dack;
+        if (context_open(c.dack)) begin
+          dack_before = c.dack;
           window = longint'(c.rcv_wnd);
           s = longint'(int'(seq - c.rcv_nxt));
           e = s + longint'(len);
@@ -221,8 +239,9 @@ package oma_model_pkg;
     ack = '0;
     // A closed context takes every pointer. In an open one a stale pointer leaves consumed alone,
     // but the window is still recomputed, as for every pointer update of an open context.
-    if (c.dack == DACK_CLOSED || int'(u.pointer - c.consumed) >= 0) c.consumed = u.pointer;
-    if (c.dack != DACK_CLOSED) begin
+    if (!context_open(c.dack) || int'(u.pointer - c.consumed) >= 0) c.consumed = u.pointer;
+    if (c.dack == DACK_NO_POINTER) c.dack = DACK_CLOSED;
+    if (context_open(c.dack)) begin
       c = window_recomputed(c, u.mss, moved);
       if (moved) begin
         c.dack = DACK_OPEN;
@@ -270,10 +289,11 @@ package oma_model_pkg;
     update_t     pointers[$];
 
     function new(int index);
-      candidate_t closed;
-      closed = '0;
+      candidate_t start;
+      start = '0;
+      start.ctx = init_context();
       id = index[11:0];
-      candidates.push_back(closed);
+      candidates.push_back(start);
     endfunction
 
     function bit busy();
@@ -501,11 +521,12 @@ package oma_model_pkg;
     endfunction
 
     function void close_all();
-      candidate_t closed;
-      closed = '0;
+      candidate_t start;
+      start = '0;
+      start.ctx = init_context();
       receives.delete();
       candidates.delete();
-      candidates.push_back(closed);
+      candidates.push_back(start);
       make_optional();
     endfunction
   endclass
@@ -535,7 +556,7 @@ package oma_model_pkg;
 
     function new();
       foreach (connections[i]) connections[i] = new(i);
-      foreach (eager[i]) eager[i] = '0;
+      foreach (eager[i]) eager[i] = init_context();
       allowance = 64;
       trace_conn = -1;
       errors = 0;
@@ -576,7 +597,7 @@ package oma_model_pkg;
     // Called once the core reset has acted: queued events and ACKs are gone, contexts closed.
     function void reset_core();
       foreach (connections[i]) connections[i].close_all();
-      foreach (eager[i]) eager[i] = '0;
+      foreach (eager[i]) eager[i] = init_context();
       response_addr.delete();
       response_value.delete();
       reset_registers();
@@ -642,7 +663,10 @@ package oma_model_pkg;
                      d[111:80], d[79:64], d[63:32], connections[d[123:112]].receives.size());
           e = '0;
           e.ctx = eager[d[123:112]];
-          if (expected && op == OP_OPEN) e.ctx.consumed = d[111:80];
+          if (expected && op == OP_OPEN) begin
+            e.ctx.consumed = d[111:80];
+            if (e.ctx.dack == DACK_NO_POINTER) e.ctx.dack = DACK_CLOSED;
+          end
           e = step_receive(e, u, d[123:112], sends, a);
           eager[d[123:112]] = e.ctx;
         end

@@ -253,7 +253,7 @@ module oma_tb;
     bit       listed;
     rx_item_t item;
     // an open connection is closed before its slot is reused
-    if (model.eager[conn].dack != DACK_CLOSED) begin
+    if (context_open(model.eager[conn].dack)) begin
       item.descriptor = close_descriptor(conn);
       item.mode = 0;
       rx_queue.push_back(item);
@@ -295,7 +295,7 @@ module oma_tb;
     foreach (open_list[i])
       if (!seen.exists(open_list[i])) begin
         seen[open_list[i]] = 1'b1;
-        if (model.eager[open_list[i]].dack == DACK_CLOSED)
+        if (!context_open(model.eager[open_list[i]].dack))
           request_open(open_list[i], rnd(), below(3), below(3), rnd());
       end
     wait_drained();
@@ -480,7 +480,8 @@ module oma_tb;
           schedule_open(conn, rnd(), below(12), below(16), rnd());
           return close_descriptor(conn);
         end
-        // OPEN from the pointer held, accepted whatever the state, and from another, refused
+        // OPEN from the pointer held, accepted whatever the state once a line has set it, and
+        // from another, refused
         if (pick < 6) return open_descriptor(conn, model.eager[conn].consumed, rnd(), below(12), below(16));
         if (pick < 7) return open_descriptor(conn, rnd(), rnd(), below(12), below(16));
         if (pick < 9) return register_descriptor(OP_REG_READ, below(6), 32'h0);
@@ -1612,7 +1613,7 @@ module oma_tb;
     end
     if (opening[conn]) fail($sformatf("reopen: connection %0d not open after %0d cycles", conn, waited));
     wait_drained();
-    if (model.eager[conn].dack == DACK_CLOSED || model.eager[conn].rcv_nxt != seq)
+    if (!context_open(model.eager[conn].dack) || model.eager[conn].rcv_nxt != seq)
       fail($sformatf("reopen: connection %0d not open at 0x%08h", conn, seq));
 
     refused_old = 0;
