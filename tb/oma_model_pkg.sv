@@ -17,6 +17,8 @@ package oma_model_pkg;
     logic [15:0]  mss;
     logic         quickack;
     logic         quickack_either;  // queued at an ACK_CTRL write, so it may see either value
+    logic         mss_either;       // queued at an MSS write, so it may see mss_other instead
+    logic [15:0]  mss_other;
     logic [63:0]  arm_earliest;     // delayed-ACK window if this event arms one
     logic [63:0]  arm_latest;
   } update_t;
@@ -300,13 +302,18 @@ package oma_model_pkg;
       return receives.size() != 0 || pointers.size() != 0;
     endfunction
 
-    // A receive event queued at an ACK_CTRL write is tried with both values of the bit
+    // An update queued at an ACK_CTRL or MSS write is tried with both values. One variant
+    // holds one MSS for the whole update.
     static function int variants(update_t u);
-      return u.quickack_either ? 2 : 1;
+      return (u.quickack_either ? 2 : 1) * (u.mss_either ? 2 : 1);
     endfunction
 
     static function update_t variant(update_t u, int v);
-      if (u.quickack_either) u.quickack = v[0];
+      if (u.quickack_either) begin
+        u.quickack = v[0];
+        v = v >> 1;
+      end
+      if (u.mss_either && v[0]) u.mss = u.mss_other;
       return u;
     endfunction
 
@@ -391,13 +398,15 @@ package oma_model_pkg;
 
         if (c.pointer_done < pointers.size()) begin
           u = pointers[c.pointer_done];
-          n = step_pointer(c, u, id, sends, a);
-          n.pointer_done++;
-          if (sends) begin
-            if (a === ack && !listed(found, n)) found.push_back(n);
-          end else if (!listed(seen, n)) begin
-            seen.push_back(n);
-            work.push_back(n);
+          for (int v = 0; v < variants(u); v++) begin
+            n = step_pointer(c, variant(u, v), id, sends, a);
+            n.pointer_done++;
+            if (sends) begin
+              if (a === ack && !listed(found, n)) found.push_back(n);
+            end else if (!listed(seen, n)) begin
+              seen.push_back(n);
+              work.push_back(n);
+            end
           end
           if (u.optional_update) begin
             n = c;
@@ -475,11 +484,13 @@ package oma_model_pkg;
           end
         if (c.pointer_done < pointers.size()) begin
           u = pointers[c.pointer_done];
-          n = step_pointer(c, u, id, sends, a);
-          n.pointer_done++;
-          if (!sends && !listed(seen, n)) begin
-            seen.push_back(n);
-            work.push_back(n);
+          for (int v = 0; v < variants(u); v++) begin
+            n = step_pointer(c, variant(u, v), id, sends, a);
+            n.pointer_done++;
+            if (!sends && !listed(seen, n)) begin
+              seen.push_back(n);
+              work.push_back(n);
+            end
           end
           if (u.optional_update) begin
             n = c;
@@ -617,6 +628,27 @@ package oma_model_pkg;
       quickack = value;
     endfunction
 
+    // MSS
+    // Updates still pending at a write may see the old or the new value, but one of them for
+    // both the ACK choice and the window threshold. An update pending across two writes is
+    // allowed its own value and the last one only.
+    static function update_t mss_marked(update_t u, logic [15:0] value);
+      u.mss_either = u.mss != value;
+      u.mss_other = value;
+      return u;
+    endfunction
+
+    function void write_mss(logic [15:0] value);
+      if (value != mss)
+        foreach (connections[i]) begin
+          foreach (connections[i].receives[k])
+            connections[i].receives[k] = mss_marked(connections[i].receives[k], value);
+          foreach (connections[i].pointers[k])
+            connections[i].pointers[k] = mss_marked(connections[i].pointers[k], value);
+        end
+      mss = value;
+    endfunction
+
     // INPUTS
     // With expected set the traffic generator's state takes an OPEN as accepted, as the host does
     // once its slot's line has been sent. The scoreboard still follows the order of application.
@@ -636,7 +668,7 @@ package oma_model_pkg;
         OP_REG_WRITE: begin
           value = d[47:32];
           case (addr)
-            REG_MSS:          mss = value;
+            REG_MSS:          write_mss(value);
             REG_DACK_TIMEOUT: dack_timeout = value[14:0];
             REG_TICK_LEN:     tick_len = (value < TICK_LEN_MIN) ? TICK_LEN_MIN : value;
             REG_ACK_CTRL:     write_quickack(value[0]);
