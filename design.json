@@ -64,7 +64,7 @@
    "+test=config +then=deadline_share",
    "+test=window +then=window_limit",
    "+test=reset_core +then=quickack",
-   "+test=reset_coh",
+   "+test=reset_coh +then=open_after_reset",
    "+test=reset_both"
   ]
  },

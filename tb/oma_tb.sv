@@ -2627,6 +2627,121 @@ module oma_tb;
     wait_drained();
   endtask
 
+  // OPEN AFTER A CORE RESET
+  // Eight lines wait in the snoop FIFO through a core reset, the last of them with an old pointer
+  // of connection 9. The host writes slot 9 = 0 as rx_ready rises and sends OPEN at 0 two cycles
+  // later. The init value of consumed was set by no line, so that OPEN is refused unless the new
+  // line has already been applied, which it cannot be before it has left the agent. The retry is
+  // accepted, and consumed must then follow the application alone.
+  task automatic test_open_after_reset();
+    int              conn;
+    int              count;
+    int              waited;
+    logic [31:0]     old_pointer;
+    logic [127:0]    reply;
+    longint unsigned released;
+    longint unsigned ready_at;
+    longint unsigned reply_at;
+    longint unsigned line_at;
+    longint unsigned lines_before;
+
+    conn = 9;
+    old_pointer = 32'h1000_0258;
+    open_connection(conn, 32'h1000_0000, 0, 0);
+    wait_drained();
+    send_relative(conn, 0, 1000, 1);
+    wait_drained();
+
+    // lines 2 to 8, then line 1 with the old pointer, all sent while the core is in reset
+    fork
+      core_reset_pulse(32);
+      begin
+        cycles(RESET_SETTLE + 4);
+        for (int line = 2; line <= 8; line++) agent.mark(line);
+        agent.write_pointer(conn, old_pointer);
+      end
+    join
+    released = cycle;
+    if (agent.pending.size() != 0)
+      fail($sformatf("open_after_reset: %0d lines still in the agent at the end of the reset", agent.pending.size()));
+
+    // slot rewritten as rx_ready rises, OPEN two cycles later
+    wait_ready(400);
+    ready_at = cycle + 1;
+    lines_before = agent.lines_sent;
+    agent.write_pointer(conn, 32'h0);
+    count = acks_of[conn];
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    cycles(1);
+    send(open_descriptor(conn, 32'h0, 32'h0900_0001, 0, 0));
+    line_at = 0;
+    waited = 0;
+    while (acks_of[conn] == count && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+      if (line_at == 0 && agent.lines_sent != lines_before) line_at = cycle;
+    end
+    log_accepts = 1'b0;
+    reply_at = cycle;
+    reply = ack_of[conn];
+    $display("open_after_reset: rx_ready in cycle R = release + %0d, OPEN accepted in R + %0d, answered in R + %0d with %s, new line left the agent in R + %0d",
+             ready_at - released, (accept_cycles.size() != 0) ? int'(accept_cycles[0] - ready_at) : -1,
+             reply_at - ready_at, describe(reply), (line_at != 0) ? int'(line_at - ready_at) : -1);
+    if (accept_cycles.size() == 0 || accept_cycles[0] > ready_at + 4)
+      fail("open_after_reset: OPEN not accepted within 4 cycles of rx_ready");
+    if (acks_of[conn] != count + 1) begin
+      fail("open_after_reset: no response to the OPEN within 200 cycles");
+    end else if (reply[127:124] == KIND_OPEN_ACCEPTED && (line_at == 0 || line_at >= reply_at)) begin
+      fail($sformatf("open_after_reset: OPEN at 0 accepted before the new line of slot %0d left the agent: %s",
+                     conn, describe(reply)));
+    end else if (reply[127:124] == KIND_OPEN_REFUSED && reply[111:80] != 32'h0 && reply[111:80] != old_pointer) begin
+      fail($sformatf("open_after_reset: refusal reports neither the init value nor the old pointer: %s", describe(reply)));
+    end else if (!(reply[127:124] inside {KIND_OPEN_ACCEPTED, KIND_OPEN_REFUSED})) begin
+      fail($sformatf("open_after_reset: OPEN answered with %s", describe(reply)));
+    end
+    wait_drained();
+    if (acks_of[conn] != count + 1)
+      fail($sformatf("open_after_reset: %0d ACKs after the OPEN, one expected (last %s)", acks_of[conn] - count,
+                     describe(ack_of[conn])));
+
+    // retry once the new line has been applied
+    if (reply[127:124] == KIND_OPEN_REFUSED) begin
+      count = acks_of[conn];
+      send(open_descriptor(conn, 32'h0, 32'h0900_0002, 0, 0));
+      wait_drained();
+      expect_ack(conn, count, KIND_OPEN_ACCEPTED, 32'h0, 0);
+    end
+
+    // 2,000 bytes in order, of which the application reads 300. The edge may move by 300 only,
+    // below the threshold of 1,460, so nothing is sent. Sequences are given in full, because the
+    // traffic generator's state does not follow a block that took the first OPEN.
+    count = acks_of[conn];
+    send(data_descriptor(conn, 32'd0, 1000, 32'h0900_0011));
+    send(data_descriptor(conn, 32'd1000, 1000, 32'h0900_0012));
+    wait_drained();
+    agent.write_pointer(conn, 32'd300);
+    wait_drained();
+    if (acks_of[conn] != count)
+      fail($sformatf("open_after_reset: %0d ACKs after 2,000 bytes and a read of 300, none expected (last %s)",
+                     acks_of[conn] - count, describe(ack_of[conn])));
+
+    // consumed in a refusal, the window in a probe, then the whole read
+    count = acks_of[conn];
+    send(open_descriptor(conn, 32'h5555_0000, 32'h0900_0003, 0, 0));
+    wait_drained();
+    expect_ack(conn, count, KIND_OPEN_REFUSED, 32'd300, 0);
+    count = acks_of[conn];
+    send(data_descriptor(conn, 32'd1999, 1, 32'h0900_0013));
+    wait_drained();
+    expect_ack(conn, count, KIND_IMMEDIATE, 32'd2000, 2096);
+    count = acks_of[conn];
+    agent.write_pointer(conn, 32'd2000);
+    wait_drained();
+    expect_ack(conn, count, KIND_WINDOW_UPDATE, 32'd2000, 4096);
+    expect_state(conn, 32'd2000, 22'd4096);
+  endtask
+
   // RUN CONTROL
   task automatic run_test(string name);
     case (name)
@@ -2648,6 +2763,7 @@ module oma_tb;
       "quickack":        test_quickack();
       "quickack_latency": test_quickack_latency();
       "quickack_sustained": test_quickack_sustained();
+      "open_after_reset": test_open_after_reset();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2678,6 +2794,7 @@ module oma_tb;
   function automatic int watchdog_cycles(string name);
     case (name)
       "latency", "idle", "window", "window_limit":    return 20000;
+      "open_after_reset":                              return 20000;
       "reopen", "deadline_share", "wake_on_sweep":     return 40000;
       "same_connection", "virus":                      return 30000;
       "sustained", "config":                           return 40000;
