@@ -60,7 +60,7 @@
    "+test=virus",
    "+test=idle +then=quickack_latency",
    "+test=random +seed=1",
-   "+test=random +seed=2",
+   "+test=random +seed=2 +then=mss_write",
    "+test=config +then=deadline_share",
    "+test=window +then=window_limit",
    "+test=reset_core +then=quickack",

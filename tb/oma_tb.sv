@@ -2742,6 +2742,100 @@ module oma_tb;
     expect_state(conn, 32'd2000, 22'd4096);
   endtask
 
+  // ONE MSS PER SEGMENT
+  // A 319-byte in-order segment on an armed connection (2 MiB buffer, scale 13, consumed ahead
+  // of rcv_nxt), with an MSS write accepted from one cycle before it to nine cycles after it,
+  // from 100 to 9000 and back. With MSS 100 the segment is sent at once and the edge moves by
+  // 1,249 bytes (window 256). With 9000 it stays armed. Anything else mixes the two values, and
+  // a segment behind the write must see the new one. The segment's arrival takes both slot
+  // phases, since an issue may wait a cycle for an even cycle.
+  function automatic int mss_case(int direction, int gap, int phase);
+    return connection(70 + 24 * direction + 2 * (gap + 1) + phase, (gap + 1) % banks);
+  endfunction
+
+  task automatic test_mss_write();
+    int          conn;
+    int          count;
+    int          seen_mss;
+    int          values[2] = '{100, 9000};
+    int          old_mss;
+    int          new_mss;
+    logic [31:0] rcv_nxt;
+    string       seen;
+
+    for (int direction = 0; direction < 2; direction++) begin
+      old_mss = values[direction];
+      new_mss = values[1 - direction];
+
+      // one connection per case, armed by 930 bytes with used = 0
+      register_write(REG_MSS, old_mss);
+      for (int gap = -1; gap <= 9; gap++)
+        for (int phase = 0; phase < 2; phase++)
+          if (gap != 0) open_connection(mss_case(direction, gap, phase), rnd(), 9, 13);
+      wait_drained();
+      for (int gap = -1; gap <= 9; gap++)
+        for (int phase = 0; phase < 2; phase++)
+          if (gap != 0) begin
+            conn = mss_case(direction, gap, phase);
+            agent.write_pointer(conn, model.eager[conn].consumed + 32'h0010_0000);
+          end
+      wait_drained();
+      for (int gap = -1; gap <= 9; gap++)
+        for (int phase = 0; phase < 2; phase++)
+          if (gap != 0) send_relative(mss_case(direction, gap, phase), 0, 930, 1);
+      wait_drained();
+
+      seen = "";
+      for (int gap = -1; gap <= 9; gap++)
+        for (int phase = 0; phase < 2; phase++) begin
+          if (gap == 0) continue;
+          conn = mss_case(direction, gap, phase);
+          expect_armed("mss_write, first segment", conn, 1'b1);
+          register_write(REG_MSS, old_mss);
+          wait_drained();
+          count = acks_of[conn];
+          rcv_nxt = model.eager[conn].rcv_nxt + 32'd319;
+
+          // segment accepted in the given phase, the write gap cycles from it
+          while ((cycle + 2 + ((gap < 0) ? 1 : 0)) % 2 != phase) @(negedge core_clk);
+          accept_cycles.delete();
+          log_accepts = 1'b1;
+          if (gap < 0) begin
+            register_write(REG_MSS, new_mss);
+            send_relative(conn, 0, 319, 1);
+          end else begin
+            send_relative(conn, 0, 319, 1);
+            cycles(gap);
+            register_write(REG_MSS, new_mss);
+          end
+          while (rx_queue.size() != 0 || rx_valid) @(negedge core_clk);
+          log_accepts = 1'b0;
+          wait_drained();
+          if (accept_cycles.size() != 2
+              || accept_cycles[(gap < 0) ? 1 : 0] % 2 != phase || accept_cycles[1] != accept_cycles[0] + ((gap < 0) ? 1 : gap))
+            fail($sformatf("mss_write: segment in phase %0d and write %0d cycles from it not accepted so", phase, gap));
+
+          if (acks_of[conn] == count && model.armed(conn))
+            seen_mss = 9000;
+          else if (acks_of[conn] == count + 1 && ack_of[conn][127:124] == KIND_IMMEDIATE
+                   && ack_of[conn][111:80] == rcv_nxt && ack_of[conn][79:64] == 16'd256)
+            seen_mss = 100;
+          else
+            seen_mss = 0;
+          seen = {seen, (seen_mss == 0) ? " mixed" : $sformatf(" %0d", seen_mss)};
+          if (seen_mss == 0)
+            fail($sformatf("mss_write: MSS %0d to %0d written %0d cycles after a segment in phase %0d: %0d ACKs (last %s), expected none (MSS 9000) or kind 1 window 256 (MSS 100)",
+                           old_mss, new_mss, gap, phase, acks_of[conn] - count, describe(ack_of[conn])));
+          else if (gap < 0 && seen_mss != new_mss)
+            fail($sformatf("mss_write: segment accepted after the write of MSS %0d saw %0d", new_mss, seen_mss));
+        end
+      $display("mss_write: MSS %0d to %0d written -1 and 1 to 9 cycles after the segment, phases 0 and 1, seen as:%s",
+               old_mss, new_mss, seen);
+    end
+    register_write(REG_MSS, MSS_RESET);
+    wait_drained();
+  endtask
+
   // RUN CONTROL
   task automatic run_test(string name);
     case (name)
@@ -2764,6 +2858,7 @@ module oma_tb;
       "quickack_latency": test_quickack_latency();
       "quickack_sustained": test_quickack_sustained();
       "open_after_reset": test_open_after_reset();
+      "mss_write":       test_mss_write();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2795,6 +2890,7 @@ module oma_tb;
     case (name)
       "latency", "idle", "window", "window_limit":    return 20000;
       "open_after_reset":                              return 20000;
+      "mss_write":                                     return 40000;
       "reopen", "deadline_share", "wake_on_sweep":     return 40000;
       "same_connection", "virus":                      return 30000;
       "sustained", "config":                           return 40000;
