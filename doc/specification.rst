@@ -1172,6 +1172,16 @@ Verification
   row and in the high half of the other. The armed connection's delayed ACKs
   must leave exactly one tick apart (4,096 cycles at reset), and an extra
   timer event ahead of it in the row would delay it by one issue slot.
+- ``open_after_reset`` (after ``reset_coh``) keeps eight old lines in the
+  snoop FIFO through a core reset, the last carrying an old pointer of the
+  slot, rewrites the slot when ``rx_ready`` rises and sends ``OPEN`` at 0
+  two cycles later. That ``OPEN`` must be refused, the retry accepted, and
+  ``consumed`` must then follow the application.
+- ``mss_write`` (after the second ``random`` run) writes ``MSS`` from one
+  cycle before to nine cycles after an in-order segment on an armed
+  connection, in both slot phases and from 100 to 9000 and back. Each
+  segment must show one ``MSS`` throughout, in its ACK choice and its
+  threshold.
 - Mutants of the RTL are run against the bench from its first passing
   landing, and line and branch coverage is measured from RTL freeze.
 - The bench runs on the synthesized and the final netlist.

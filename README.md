@@ -213,7 +213,7 @@ grep, sed, awk, diffutils, findutils) are not listed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: sign-off's function checks with coverage and mutants, synthesis and its equivalence, the flow to the final database, the floorplan, spare, slack, router, overflow and threshold checks, the proof of the routed netlist with its spares, scan shift and the four-state run, skew and utilization, each project check's fault cases, and the early constraint checks; it ends with one "N passed, N failed" line |
-| `make bench` | the twelve testbench runs on the RTL, seven of them followed by a directed case after a core reset (`BANKS=4` for four banks) |
+| `make bench` | the twelve testbench runs on the RTL, nine of them followed by a directed case after a core reset (`BANKS=4` for four banks) |
 | `make synth`, `make place`, `make final`, `make gds` | the flow stage by stage; each stage reruns only when its inputs' content changes |
 | `make spare-report`, `make spare-list` | the spare groups by kind and region and the largest distance to a full group; the list of groups in `doc/spare_groups.txt` |
 | `make equiv`, `make equiv-final` | the synthesized netlist against the RTL, and the routed netlist against the synthesized one |
