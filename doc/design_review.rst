@@ -351,8 +351,8 @@ each of them.
        and fail the +38.974 ps goal, and hold repaired to +10.05 ps fails
        +10.128 ps.
      - high
-     - The repair on extracted wires aims at 33 ps of setup, from the
-       measured offset between the flow and sign-off, and at 11 ps of hold
+     - The repair on extracted wires aims at 37 ps of setup, from the
+       measured offsets between the flow and sign-off, and at 11 ps of hold
        at FF (Specification, section Repair margins).
      - the sign-off goals of the main level, and the flow slack check
    * - 21

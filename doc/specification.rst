@@ -1109,16 +1109,24 @@ kept in runs/.
 Repair margins
 --------------
 
-Release 2.0's goals are release 1.2's setup and hold, so the flow aims at
-them rather than at zero. Before routing, repair aims at 10 ps of setup and
-15 ps of hold. The repair on extracted wires aims at 33 ps of setup and, at
-FF, 11 ps of hold.
+The goals are release 1.2's setup and hold, so the flow aims at them rather
+than at zero. Before routing, repair aims at 10 ps of setup and 15 ps of
+hold. The repair on extracted wires aims at 37 ps of setup and, at FF, 11 ps
+of hold.
 
 - Sign-off read release 1.0's setup 7.2 ps better than the flow's final
   stage (+39.0 against +31.8 ps). The flow's extracted timing uses the
   platform's wire model and no OCV table, so the offset is its own and was
-  measured, not derived. 33 ps at the flow therefore lands near +40 ps at
-  sign-off, against the goal of +38.974 ps.
+  measured, not derived.
+- Port paths read only about 3 ps better at sign-off than at the flow's
+  final stage, and the worst paths are those from ``rx_valid`` into the
+  receive strip. 37 ps at the flow therefore lands near +40 ps at sign-off,
+  against the goal of +38.974 ps.
+- Port delays count from the register nearest the mean clock arrival, and
+  the repair on extracted wires reads the constraints again after a first
+  extraction, so that it picks that register on loaded clock nets, as
+  sign-off does. The port buffers, which keep their size through placement,
+  the tree and routing, may then be sized but not removed.
 - Sign-off read release 1.0's hold at FF 0.3 ps below the flow's (+10.15
   against +10.47 ps). 11 ps at the flow lands near +10.7 ps, against the
   goal of +10.128 ps.

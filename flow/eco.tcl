@@ -19,12 +19,24 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT DELAY REFERENCE
+# Port delays count from the register nearest the mean clock arrival. Read
+# before any wire is extracted, the constraints pick that register on
+# unloaded clock nets, and at SS it sat about 10 ps off the mean that
+# sign-off finds, so they are read again on extracted wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC_FILE)
+
 # REPAIR ON EXTRACTED WIRES
 # Extraction shows slews and hold that the global-route estimate missed. Each
 # round repairs, routes the changed nets again and extracts anew.
+# The port buffers kept their placement size until now. Repair may size them
+# here, but not remove them, so that every port keeps its own buffer.
+unset_dont_touch [get_cells -quiet {input* output*}]
 remove_fillers
 repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -setup_margin $eco_setup_margin -hold_margin [dict get $eco_hold_margin $corner]
+  -setup_margin $eco_setup_margin -hold_margin [dict get $eco_hold_margin $corner] \
+  -repair_args {-skip_buffer_removal}
 
 # FILL
 filler_placement $filler_cells

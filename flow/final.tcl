@@ -27,6 +27,9 @@ write_verilog -include_pwr_gnd $results_dir/final_pg.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final_ss.spef
 read_spef $results_dir/final_ss.spef
+# Read again on extracted wires, so that the port delays here and in the
+# hand-off SDC count from the register nearest the mean clock arrival.
+read_sdc $::env(SDC_FILE)
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

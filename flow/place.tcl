@@ -34,8 +34,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # Setup repair removes buffers on critical paths, and once took the buffer of
-# ack_ready, whose load then met the port directly. The port buffers are kept
-# from here on at the size that design repair gave them.
+# ack_ready, whose load then met the port directly. The port buffers keep the
+# size that design repair gave them until the repair on extracted wires.
 set_dont_touch [get_cells -quiet {input* output*}]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

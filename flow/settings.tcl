@@ -110,14 +110,14 @@ set clock_max_skew 40                   ;# ps, leaves 20 ps of the 60 ps limit t
 
 # REPAIR MARGINS
 # Before routing, repair aims at 10 ps. The repair on extracted wires aims at
-# the sign-off goals instead: sign-off read release 1.0's setup 7.2 ps better
-# than the flow's final stage (+39.0 against +31.8 ps), so a flow slack of
-# 33 ps lands near +40 ps against the goal of +38.974 ps. Hold at FF is
-# repaired to 11 ps, which sign-off read 0.3 ps lower on release 1.0, against
-# the goal of +10.128 ps.
+# the sign-off goals instead. Sign-off reads register paths about 7 ps and
+# port paths about 3 ps better than the flow's final stage, and port paths
+# are the worst, so a flow slack of 37 ps lands near +40 ps against the goal
+# of +38.974 ps. Hold at FF is repaired to 11 ps, which sign-off read 0.3 ps
+# lower on release 1.0, against the goal of +10.128 ps.
 set setup_margin 10                     ;# ps, about 1% of the period for extraction
 set hold_margin 15                      ;# ps, covers the fast corner's shorter wires
-set eco_setup_margin 33                 ;# ps
+set eco_setup_margin 37                 ;# ps
 set eco_hold_margin {SS 15 FF 11}       ;# ps, the fast pass mends what the slow one leaves
 
 # ROUTING
