@@ -264,7 +264,7 @@ IR_MAP := $(IR_PYTHON) scripts/ir_map.py --supply $(IR_SUPPLY) --limit-pct $(IR_
 # IR_REGIONS_CSV, when set, gets each region's worst drop for a later report's
 # before column (runs/ir_regions_release10.csv is release 1.0's).
 IR_REGIONS_CSV ?=
-IR_IMAGES ?= doc/images/release20
+IR_IMAGES ?= doc/images/release21
 
 ir-map:
 	$(IR_MAP) $(IR_RUN) --images $(IR_IMAGES) --table $(BUILD)/ir/hot_spots.txt \
@@ -368,8 +368,8 @@ ir-spots-fault:
 PICTURE_PYTHON ?= /usr/bin/python3
 PICTURE_LEFS := $(addprefix --lef ,$(PNR_LEFS))
 PICTURE_LAYOUT ?= $(PNR_DIR)
-PICTURE_NAME ?= release 2.0
-PICTURE_DIR ?= doc/images/release20
+PICTURE_NAME ?= release 2.1
+PICTURE_DIR ?= doc/images/release21
 
 .PHONY: layout-images layout-images-fault
 
@@ -415,7 +415,7 @@ IR_HOT_SPOTS ?= $(BUILD)/ir/hot_spots.txt
 IR_BEFORE ?= runs/ir_regions_release12.csv
 IR_BEFORE_WHAT ?= release 1.2's sign-off run
 # The maps that the IR report shows
-IR_REPORT_IMAGES ?= doc/images/release20/ir_vdd.png doc/images/release20/ir_vss.png
+IR_REPORT_IMAGES ?= doc/images/release21/ir_vdd.png doc/images/release21/ir_vss.png
 
 .PHONY: reports report-virus-ir report-power report-slvt reports-fault
 

@@ -14,19 +14,19 @@ oldmeldrum_ack,bench_sustained_snoop_lines_per_cycle,0.25
 oldmeldrum_ack,bench_sustained_start_ns,5201.6
 oldmeldrum_ack,bench_virus_end_ns,4004
 oldmeldrum_ack,bench_virus_start_ns,2004
-oldmeldrum_ack,cell_area_um2,17476.1
+oldmeldrum_ack,cell_area_um2,17552.6
 oldmeldrum_ack,core_area_um2,72740
 oldmeldrum_ack,die_area_um2,73933.7
 oldmeldrum_ack,excepted_endpoints,1112
 oldmeldrum_ack,exceptions,14
-oldmeldrum_ack,hold_slack_ns,0.010904
+oldmeldrum_ack,hold_slack_ns,0.01078
 oldmeldrum_ack,max_delays_ns,0.8
 oldmeldrum_ack,period_ns,0.8
-oldmeldrum_ack,power_mw,195.883
-oldmeldrum_ack,setup_slack_ns,0.041686
-oldmeldrum_ack,synth_cells,91150
-oldmeldrum_ack,timed_endpoints,100911
-oldmeldrum_ack,wire_length_um,963087
+oldmeldrum_ack,power_mw,196.606
+oldmeldrum_ack,setup_slack_ns,0.04136
+oldmeldrum_ack,synth_cells,91662
+oldmeldrum_ack,timed_endpoints,100901
+oldmeldrum_ack,wire_length_um,1.01138e+06
 oldmeldrum_ack_eco,bench_ack_latency_cycles,11
 oldmeldrum_ack_eco,bench_idle_end_ns,4670.4
 oldmeldrum_ack_eco,bench_idle_start_ns,510.4
