@@ -216,9 +216,9 @@ shifts the chains and opens every clock gate. Both must be 0 in functional
 use. Only scan shift is timed as a test mode, at 100 MHz on both clocks.
 
 The block has 16 chains. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The lengths are those of release 2.0's layout, from the
-chain list that the placement stage writes. Each ``core_clk`` chain holds 6
-to 33 spare flops (section Spare cells). Releases 1.0 and 1.1 had 1,525 or
+``scan_out[n]``. The lengths are those of release 2.1's layout, from the
+chain list that the placement stage writes. Each ``core_clk`` chain holds 5
+to 38 spare flops (section Spare cells). Releases 1.0 and 1.1 had 1,525 or
 1,526 flops on each ``core_clk`` chain, and release 1.2 had 1,527 on chain 6.
 
 .. list-table::
@@ -228,10 +228,10 @@ to 33 spare flops (section Spare cells). Releases 1.0 and 1.1 had 1,525 or
    * - chains
      - clock
      - flops
-   * - 0 to 5, 7 to 12
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``core_clk``
      - 1,540 each
-   * - 6, 13
+   * - 1, 3, 5, 7, 9, 11, 13
      - ``core_clk``
      - 1,539 each
    * - 14, 15
@@ -245,7 +245,7 @@ shift both clocks together, because no chain crosses between them.
 Spare cells
 -----------
 
-Release 2.0 holds 205 groups of spare cells for metal-only fixes, spread
+Release 2.1 holds 200 groups of spare cells for metal-only fixes, spread
 over the tile logic columns, the spine, the west and east strips and the
 centre channels, with a spare clock gate in one group of each tile column.
 Every logic cell lies within 20 um of a group that holds every kind. Each
@@ -271,8 +271,8 @@ straps, 1.6 um wide, because the kit limits M9 to 2 um of width. The pin
 shapes are those strap pieces, and no strap of the other rail crosses the
 pad.
 
-The power of one instance at the typical corner, from the release 2.0
-sign-off run of ``9630b67`` and the own power checks on its layout, is given
+The power of one instance at the typical corner, from the release 2.1
+sign-off run of ``c22b822`` and the own power checks on its layout, is given
 below. The power and
 virus IR reports give the breakdown and the assumptions. At virus load the
 SRAMs count the stated 6 and 2 mW each. The idle and sustained SRAM figures
@@ -289,24 +289,24 @@ its supply must provide twice each figure.
      - SRAMs (mW)
      - total (mW)
    * - virus
-     - 79.93
+     - 80.66
      - 115.95
-     - 195.88
+     - 196.61
    * - sustained
-     - 71.03
+     - 71.77
      - 84.29
-     - 155.32
+     - 156.05
    * - idle
-     - 7.78
+     - 7.74
      - 13.20
-     - 20.98
+     - 20.94
 
 The block's limit is 3% static drop per rail at 1.2 times its virus power,
 measured from its M9 pin shapes to its cells, with each bump as an ideal
 source. The chip's own drop from the supply to the bumps adds to the
 block's, so the chip's part must fit in its total limit less the block's 3%.
-The release 2.0 run measured 0.53% at virus power, which is 0.64% at 1.2
-times that power, so the block uses about a fifth of its own allowance.
+The release 2.1 run measured 0.59% at virus power, which is 0.71% at 1.2
+times that power, so the block uses about a quarter of its own allowance.
 
 SRAM views and estimates
 ------------------------

@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of ``oldmeldrum_ack`` is the layout of commit ``c22b822``,
+built from the source by the normal flow (``make final``). It is the
+current release and it is signed off. ``make signoff`` ran once in a clean
+checkout of ``c22b822`` with an empty ``build/`` and the locked limits
+compared. Sign-off gave SIGNOFF PASS with 28 checks and its goals 10 of 10,
+the own checks passed 15 of 15, and the rebuild of releases 1.0, 1.1 and 1.2
+from ``9135147`` matched all six checksums of this note (run record Sign-off
+runs, section Release 2.1 run).
+
+It holds release 2.0's design and these changes:
+
+- After a core reset an ``OPEN`` is refused until a line that carries its
+  slot has been applied. The init pass writes ``dack`` code 11, which no
+  ``OPEN`` matches (Interface specification, sections Connection context,
+  Opening a connection and Resets).
+- A segment sees one ``MSS`` in its ACK choice and its threshold when a
+  ``REG_WRITE`` of ``MSS`` meets it (Specification, section Slot schedule).
+- The functional constraints always hold ``scan_en`` and ``test_mode`` at 0.
+- The repair on extracted wires reads the constraints on extracted wires,
+  may size the port buffers, and aims at 37 ps of setup (run record Timing
+  closure of release 2.1).
+- 200 groups of spare cells, 2,208 cells, listed in ``doc/spare_groups.txt``.
+
+===========================  ====================================================================
+view                         SHA-256
+===========================  ====================================================================
+``oldmeldrum_ack.gds``       8f0b02ce587fd4d3350850625360f3a74c66255206f22d3444306554f77983c5
+``oldmeldrum_ack.v``         f38a0835d18c4895afaf04d68730d78fad3554150df359cca744fbd1d1df3a99
+===========================  ====================================================================
+
+``make views`` builds these and the other hand-off views into
+``build/handoff/``, with every checksum in ``SHA256SUMS``. The three
+reports are those of the release run: the virus IR map and report with its
+power assumptions (``doc/virus_ir.rst``), idle and full-load power
+(``doc/power.rst``) and the SLVT share (``doc/slvt_share.rst``).
+
+Figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the run on ``c22b822``. SRAM timing and power, and with them the IR
+drops and virus power, are estimates.
+
+=============================================  ======================  ====================
+target                                         limit or goal           release 2.1
+=============================================  ======================  ====================
+setup slack, SS to FF, both modes              >= +38.974 ps           +41.36 ps
+hold slack, SS to FF, both modes               >= +10.128 ps           +10.78 ps
+worst static drop at virus power, VDD / VSS    <= 4.6 mV               4.13 / 3.48 mV
+static IR drop at 1.2 times virus power        <= 3%                   0.71%
+virus power                                    <= 199.30 mW            196.61 mW
+idle against sustained standard-cell power     <= 15%                  10.8%
+SLVT share of cells                            <= 28%                  7.47%
+``core_clk`` skew over register clock pins     <= 60 ps                20.2 ps SS, 14.9 FF
+``core_clk`` port skew                         <= 40 ps                10.0 ps
+router violations / overflow, first route      0 / <= 25               0 / 11
+die area                                       <= 74,000 um2           73,934 um2
+cells, synthesized (size bar 120,000)          planned 80,000          91,662
+latency, interval, ``QUICKACK`` clear and set  <= 12 and 2 cycles      11 and 2, both
+sustained load, ``QUICKACK`` clear             >= 0.99 and 0.2475      1.00 and 0.25
+spare groups, cells, reach to a full group     <= 20 um                200, 2,208, 18.31 um
+=============================================  ======================  ====================
+
+Open items
+~~~~~~~~~~
+
+The README's Status section lists what stays open, among it the four-bank
+rates, the surviving mutants, the limits of the two new bench cases and of
+the reference model around an ``MSS`` write, the one line that a core reset
+moves into the snoop line register, and the estimated SRAM figures.
+
 Release 2.0
 -----------
 
@@ -15,17 +88,15 @@ earlier changes and spare cells:
 - 205 groups of spare cells for metal-only fixes, 2,263 cells, listed in
   ``doc/spare_groups.txt`` (Specification, section Spare cells)
 
-Release 2.0 is not signed off yet. ``make signoff`` ran once in a clean
-checkout of ``9630b67`` with an empty ``build/`` and the locked limits
-compared. Sign-off passed 27 of 28 checks and its goals 10 of 10, and failed
+Release 2.0 was never signed off and is superseded by release 2.1.
+``make signoff`` ran once in a clean checkout of ``9630b67`` with an empty
+``build/`` and the locked limits compared. Sign-off passed 27 of 28 checks and its goals 10 of 10, and failed
 ``equiv``, which left 13 spare flops' next states undecided. The own checks
 passed 15 of 15, and the rebuild of releases 1.0, 1.1 and 1.2 from
 ``9135147`` matched all six checksums of this note (run record Sign-off runs,
 section Release 2.0 run). Commit ``12bf29a`` moves the spare flops off the
 small inferred clock gates, and a partial run on its layout passed ``equiv``
-and ``slack``. The views below are those of ``9630b67``'s run, and they are
-to be replaced by those of the run that signs off ``12bf29a`` or a later
-commit. Release 1.2 stays the signed-off release until then.
+and ``slack``. The views below are those of ``9630b67``'s run.
 
 ===========================  ====================================================================
 view                         SHA-256
@@ -33,10 +104,6 @@ view                         SHA-256
 ``oldmeldrum_ack.gds``       d8f1b9ab015a7ac65ed283f75fe1d7b4a2ce464cc826ef74bea4f307ba737c30
 ``oldmeldrum_ack.v``         f582cae0223f604f593312e6239e1b42aa4c1c4c69b1e814412bd22e24eab1c6
 ===========================  ====================================================================
-
-The three reports are those of the release run: the virus IR map and report
-with its power assumptions (``doc/virus_ir.rst``), idle and full-load power
-(``doc/power.rst``) and the SLVT share (``doc/slvt_share.rst``).
 
 Figures of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,7 +139,7 @@ Releases 1.0, 1.1 and 1.2 are rebuilt at their commit
 
 The sections below describe the earlier releases as they were delivered. The
 make targets that they name (``make qa-views``, ``make eco-views`` and the
-rest) stand in their commits, not in release 2.0's tree. ``make
+rest) stand in their commits, not in this tree. ``make
 old-releases`` extracts ``9135147`` and runs them there.
 
 Release 1.2

@@ -812,7 +812,7 @@ clock net of the nearest functional ``core_clk`` flop whose clock net, as it
 stands after global placement, carries at least 64 flops, its SE is on ``scan_en`` and its D is on the group's
 TIELO. Scan shift therefore passes through it, and a fix rewires only D and
 QN. QN keeps driving the next flop's SI. Repair may size a spare flop up
-(five of the 205 are SDFHx2 in the layout of ``12bf29a``), and the name still gives
+(five of the 200 are SDFHx2 in the layout of ``c22b822``), and the name still gives
 its kind. The 64-flop floor keeps spare flops off small inferred clock
 gates: sign-off's equivalence check left the next state of 13 such spare
 flops undecided in the release 2.0 run, since those gates' enables are wide
@@ -863,8 +863,8 @@ The logic rows cover 42,385 um2. A free diamond of radius 16.2 um covers
 525 um2, so the rows alone would need about 81 groups. The strips, the
 channel and the column sides beside the deadline SRAMs are only 9 to 13 um
 wide, and a group there covers a band rather than its whole diamond. The
-cover therefore needs 205 groups. Measured on the final layout of
-``12bf29a`` (``make spare-report``):
+cover therefore needs about 200 groups. Measured on the final layout of
+``c22b822`` (``make spare-report``):
 
 .. list-table::
    :header-rows: 1
@@ -874,27 +874,27 @@ cover therefore needs 205 groups. Measured on the final layout of
      - groups
      - cells
    * - ``col0`` to ``col7``
-     - 14, 14, 12, 12, 15, 12, 15, 12
+     - 14, 14, 12, 15, 13, 12, 13, 13
      - 1,174
    * - ``spine``
-     - 61
-     - 671
+     - 54
+     - 594
    * - ``west``
-     - 13
-     - 143
+     - 14
+     - 154
    * - ``east``
      - 15
      - 165
    * - ``channel``
-     - 10
-     - 110
+     - 11
+     - 121
    * - all
-     - 205
-     - 2,263
+     - 200
+     - 2,208
 
-The farthest any logic cell lies from a full group is 18.04 um, both after
-placement and in the final layout. The spares add 2,263 cells (2.1% of the
-108,338 logic cells of the final layout) and 247 um2 of cell area. They are
+The farthest any logic cell lies from a full group is 18.31 um, both after
+placement and in the final layout. The spares add 2,208 cells (2.0% of the
+109,278 logic cells of the final layout) and 241 um2 of cell area. They are
 counted apart from the cells that size the block.
 
 .. list-table::
@@ -904,15 +904,15 @@ counted apart from the cells that size the block.
    * - kind
      - cells
    * - ``tielo``, ``tiehi``
-     - 205 each
+     - 200 each
    * - ``nand2``, ``nor2``, ``and2``, ``or2``
-     - 205 each
+     - 200 each
    * - ``ao21``, ``xor2``
-     - 205 each
+     - 200 each
    * - ``buf``, ``inv``
-     - 205 each
+     - 200 each
    * - ``dff``
-     - 205
+     - 200
    * - ``icg``
      - 8
 
@@ -936,8 +936,8 @@ connections of the spares and of the nets that they join changed.
 Clock power of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flops are clocked in every mode. In the layout of ``12bf29a``, 201
-of the 205 sit behind a clock gate and see a clock only when that gate is
+The spare flops are clocked in every mode. In the layout of ``c22b822``, 196
+of the 200 sit behind a clock gate and see a clock only when that gate is
 open. Their power was measured at the typical corner on a trial
 layout before the 64-flop floor (204 of 205 behind a gate then), with the
 activity of the idle and sustained runs (run record Spare cell insertion

@@ -57,3 +57,10 @@ signoff,release11_eco,c96f8dd,0.039,0.000,0.010,19,0,17371,92583,"release 1.1, s
 signoff,release12,9135147,0.039,0.000,0.010,19,0,17379,90869,"release 1.2: make signoff SIGNOFF_LEVELS=quickack from a clean checkout of 9135147, 4,966 s: views of releases 1.0 and 1.1 rebuilt with their checksums; SIGNOFF PASS oldmeldrum_ack_quickack, 29 checks, frozen 8 of 8, goals 10 of 10; setup +39.002, hold +10.179 ps; IR 4.59 / 4.56 mV; 197.4 mW; own checks 13 of 13; cells counted on the patched synthesis"
 signoff,release20,9630b67,0.042,0.000,0.011,4,0,17476,91150,"release 2.0: make signoff from a clean checkout of 9630b67, 5,479 s: SIGNOFF FAIL oldmeldrum_ack, 27 of 28 checks passed, equiv undecided on 13 spare flops behind small inferred clock gates; goals 10 of 10; setup +41.686, hold +10.904 ps; IR 3.73 / 3.44 mV; 195.88 mW; own checks 15 of 15; releases 1.0 to 1.2 rebuilt with their six checksums"
 signoff,release20_fix,12bf29a,0.042,0.000,0.011,5,,,,"signoff run --only equiv,slack on the layout of 12bf29a (spare flops on clock nets of 64 flops or more), working folder: equiv 6 of 6, slack 36 of 36, setup +41.770, hold +10.854 ps; whole sign-off not run"
+signoff,r21_trial1,9ce2cfa,0.030,0.000,0.011,,,,,"release 2.1 closure: first layout with the two bank fixes, working folder; signoff run --only slack,equiv,goals: equiv 6 of 6, slack 36 of 36, setup +29.66 ps under the goal on rx_valid to u_rx.skid_data; flow final stage +36.00"
+signoff,r21_trial2,5a77532,0.037,0.000,0.011,,,,,"ECO extracts and reads the constraints again, final stage reads them again after its SPEF, working tree; signoff --only slack,equiv,routing: setup +37.30 ps; flow final +34.43"
+signoff,r21_trial3,797fa48,0.038,0.000,0.011,,,,,"as r21_trial2 with the extracted repair aimed at 37 ps, working tree; signoff --only slack: setup +38.197 ps on the rx_valid enable of u_rx's clock gate; flow final +37.17"
+flow,r21_trial4,797fa48,0.035,0.000,0.011,,,,,"as r21_trial2 with the aim at 40 ps, working tree: flow final +34.83 ps on the same enable path, worse than 37; sign-off stopped"
+signoff,r21_tA,797fa48,0.041,0.000,0.011,,,,,"as r21_trial3 with the port buffers sized, not removed, by the ECO (rx_valid's BUFx3 to BUFx6f, 537 kept), worktree; signoff --only slack: setup +41.36, hold +10.78 ps; chosen"
+signoff,r21_tB,797fa48,0.043,0.000,0.011,,,,,"as r21_tA with the aim at 38 ps, worktree; signoff --only slack: setup +42.78, hold +10.778 ps"
+signoff,release21,c22b822,0.041,0.000,0.011,11,0,17553,91662,"release 2.1: make signoff from a clean checkout of c22b822, 4,989 s: SIGNOFF PASS oldmeldrum_ack, 28 checks, goals 10 of 10; setup +41.36, hold +10.78 ps; IR 4.13 / 3.48 mV; 196.61 mW; port skew 10.0 ps; own checks 15 of 15; releases 1.0 to 1.2 rebuilt with their six checksums; GDS 8f0b02ce, netlist f38a0835"

@@ -612,6 +612,91 @@ layout so built, ``signoff run --only equiv,slack`` passed ``equiv`` 6 of 6
 and ``slack`` 36 of 36, setup +41.770 ps and hold +10.854 ps (commit
 ``12bf29a``). The whole sign-off of that layout was not run in this session.
 
+Release 2.1 run
+---------------
+
+``make signoff`` ran once in a clean clone of ``c22b822``, with ``build/`` a
+link to an empty folder, the locked limits compared (planned size 80,000
+cells) and ``SIGNOFF_JOBS=8``. Nothing else ran beside it. It ended after 83
+minutes (4,989 s) with exit status 0. The layout is bit for bit that of
+trial tA in the closure record (the same final DEF), and its views are GDS
+``8f0b02ce`` and netlist ``f38a0835``. Sign-off took 3,962 s and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 138 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  crossings    7 of 7 items passed, 237 s
+   PASS  coverage     3 of 3 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 546 s
+   PASS  electrical   13 of 13 items passed, 546 s
+   PASS  slack        36 of 36 items passed, 553 s
+   PASS  corners      11 of 11 items passed, 554 s
+   PASS  rtl          6 of 6 items passed, 566 s
+   PASS  macros       11 of 11 items passed, 584 s
+   PASS  lvs          7 of 7 items passed, 611 s
+   PASS  power        4 of 4 items passed, 1467 s
+   PASS  gatesim      24 of 24 items passed, 1575 s
+   PASS  ir           2 of 2 items passed, 1827 s
+   PASS  routing      6 of 6 items passed, 1832 s
+   PASS  drc          3 of 3 items passed, 2186 s
+   PASS  mutants      2 of 2 items passed, 2254 s
+   PASS  exceptions   3 of 3 items passed, 3960 s
+   PASS  constrained  19 of 19 items passed, 3961 s
+   PASS  clocks       16 of 16 items passed, 3961 s
+   PASS  sdc          23 of 23 items passed, 3962 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS oldmeldrum_ack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals passed 10 of 10: setup +41.36 ps and hold +10.78 ps (at least
++38.974 and +10.128), virus power 196.61 mW (at most 199.30), latency 11
+and interval 2 cycles with ``QUICKACK`` set and clear, sustained 1.00
+events and 0.25 lines a cycle, die 73,934 um2. The worst setup path runs from
+``rx_valid`` to ``u_rx.skid_data[115]`` at SS, and the worst hold path from
+``u_snoop.in_word[225]`` to the scan input of ``u_snoop.in_word[241]`` at FF.
+The IR check gave 4.13 mV (0.59%) on VDD at ``clkbuf_0__026095_`` and
+3.48 mV (0.50%) on VSS at ``clkbuf_leaf_2__026093_``. The clock check gave
+``core_clk`` port skew 10.0 ps. The size check counted 91,662 cells in the
+synthesized netlist, against a bar of 120,000. The bench passed 16 of 16
+items, with ``open_after_reset`` and ``mss_write`` among its runs. Four
+drawn mutants survived: ``turn_snoop`` inverted, and three stuck-at-1 faults
+in clock enables (``u_rx.head_valid`` in ``u_rx.clock_enable``, a term of
+``wake_next`` and ``wake`` in a bank). With ``--record`` the run wrote the
+level's figures into ``runs/signoff.csv``.
+
+The own checks then passed 15 of 15: the flow's stage slacks (repair on
+extracted wires +39.24 ps setup, +11.21 ps hold at FF), 0 router violations,
+overflow 11 at the first global route, the floorplan check, the spare report
+(200 groups, 2,208 cells, 18.31 um placed and routed), scan shift through 16
+chains, the four-state run, SLVT share 7.47%, ``core_clk`` skew 20.2 ps at
+SS and 14.9 ps at FF, idle 10.8% of sustained (7.74 against 71.77 mW), the
+power breakdown, utilization 56.6% at the floorplan and 58.8% routed with
+the spares apart, the drop aim (4.13 and 3.48 mV against 4.6 mV) and the
+proof of the routed netlist, with the 200 spare flops as the only unread
+registers. The rebuild of releases 1.0, 1.1 and 1.2 at ``9135147`` (513 s)
+matched all six checksums::
+
+   release 1.0 oldmeldrum_ack.gds 7e61dc73739b7c16 matches
+   release 1.0 oldmeldrum_ack.v 9769c269a3ef8f20 matches
+   release 1.1 oldmeldrum_ack.gds 5df9a4258d5243bf matches
+   release 1.1 oldmeldrum_ack.v 9769c269a3ef8f20 matches
+   release 1.2 oldmeldrum_ack.gds 60eee57a8787ce83 matches
+   release 1.2 oldmeldrum_ack.v e73d5170c436e43f matches
+
+Against release 2.0's run, setup is 0.33 ps lower and hold 0.12 ps lower,
+virus power 0.73 mW higher, and the worst VDD drop 0.40 mV higher, at a
+clock root buffer of bank 5, all within their goals and the aim. Overflow
+rose from 4 to 11, at the same limit of 25.
+
+The IR maps, the hot-spot table ``runs/ir_spots_release21.txt``, the three
+reports, the pictures and the spare list were drawn from this run afterwards
+in the same clone (``make ir-map reports ir-spots layout-images spare-list``,
+with the image folder ``doc/images/release21``).
+
 CI runs of release 2.0
 ----------------------
 

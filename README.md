@@ -10,102 +10,107 @@ consumption pointer, and each open request is answered on the same output.
 It runs at 1.25 GHz and is built flat in ASAP7 with 24 SRAM macros. The chip
 carries two instances.
 
-![Routed layout of release 2.0](doc/images/release20/layout_small.png)
+![Routed layout of release 2.1](doc/images/release21/layout_small.png)
 
-The picture shows the routed layout of release 2.0's run (commit `9630b67`, GDS
-`d8f1b9ab`, `make layout-images`): the eight bank tiles in two tiers, each
-tile two 256x128 context SRAMs around its logic column with the 256x34
+The picture shows the routed layout of release 2.1's run (commit `c22b822`,
+GDS `8f0b02ce`, `make layout-images`): the eight bank tiles in two tiers,
+each tile two 256x128 context SRAMs around its logic column with the 256x34
 deadline SRAM at the spine end, the logic cells in blue with the clock
-buffers and gates in orange, the 205 spare cell groups framed in red, fill
+buffers and gates in orange, the 200 spare cell groups framed in red, fill
 and decap in light grey, the M5, M6 and M7 supply straps and the 35 bump
-pads. A [full-size picture](doc/images/release20/layout.png) and a
-[routing density map](doc/images/release20/routing.png) come from the same
+pads. A [full-size picture](doc/images/release21/layout.png) and a
+[routing density map](doc/images/release21/routing.png) come from the same
 layout.
 
-## Release 2.0
+## Release 2.1
 
-**Release 2.0** is the layout of commit `9630b67`, built from the source by
-the normal flow (`make final`), with release 1.2's quick-ACK mode in the
-RTL, release 1.1's IR fix designed into the power grid, and 205 groups of
-spare cells placed for metal-only fixes. **It is not signed off.** `make
-signoff` ran once in a clean checkout with an empty `build/` and the locked
-limits compared. Sign-off passed 27 of its 28 checks and all 10 goals, but
-ended **SIGNOFF FAIL** on `equiv`: it left the next state of 13 of the 205
-spare flops undecided, those clocked from the root nets of small inferred
-clock gates. The own checks passed 15 of 15, and the rebuild of releases
-1.0, 1.1 and 1.2 from their commit matched all six checksums of their
-release notes (run record Sign-off runs, section Release 2.0 run).
+**Release 2.1** is the current release: the layout of commit `c22b822`,
+built from the source by the normal flow (`make final`). **It is signed
+off.** `make signoff` ran once in a clean checkout of `c22b822` with an
+empty `build/` and the locked limits compared. Sign-off gave **SIGNOFF
+PASS** (28 checks, goals 10 of 10), the own checks passed 15 of 15, and the
+rebuild of releases 1.0, 1.1 and 1.2 from their commit matched all six
+checksums of their release notes (run record Sign-off runs, section Release
+2.1 run). The figures, pictures and the three reports below come from that
+run.
 
-Commit `12bf29a` lets spare flops join only clock nets of 64 flops or more.
-On the layout that it builds, sign-off's `equiv` passed 6 of 6 and its
-`slack` 36 of 36 (setup +41.770 ps, hold +10.854 ps) in a partial run, but
-the whole sign-off of that layout has not been run. It is the next step, and until it passes release 2.0 stays
-open. Release 1.2 (commit `9135147`) remains the signed-off release. The
-figures below are those of the run on `9630b67`, and the pictures and the
-three reports come from that layout.
+Release 2.1 is release 2.0's design with these changes, made as a new run of
+the whole flow rather than an ECO on the spare cells:
 
-- Source. `rtl/` is exactly the copy that release 1.2's patch produced, so
-  the ports and registers behave as release 1.2's, cycle for cycle, and
-  `tb/` took release 1.2's bench patch (commit `574d8d7`). This is an RTL change after the freeze, made for release 1.2's
-  change request (the `ACK_CTRL` register and its `QUICKACK` mode), and no
-  other RTL change came with it. The main design file runs the three
-  quick-ACK tests, so the main level's bench, coverage and mutants set
-  `QUICKACK`. Two bench cases were then added (commit `4b39f6c`) for
-  quick-ACK faults that hand-made mutants showed the bench missed.
+- RTL. After a core reset an `OPEN` is refused until a line that carries
+  its slot has been applied, because the init pass now marks every context
+  with `dack` code 11, which no `OPEN` matches (Interface specification,
+  sections Connection context and Resets). A segment now sees one `MSS` in
+  its ACK choice and its threshold when a `REG_WRITE` of `MSS` meets it.
+  Two bench cases cover these (`open_after_reset`, `mss_write`), and both
+  fail on the RTL before the fix.
+- Constraints. The functional mode always holds `scan_en` and `test_mode`
+  at 0; the environment switch that could drop that is gone.
+- Flow. The repair on extracted wires reads the constraints again on
+  extracted wires, may size the port buffers but not remove them, and aims
+  at 37 ps of setup (run record Timing closure of release 2.1).
+- Locked limits. The planned size is the requirements' 80,000 cells, so
+  sign-off's size bar is 120,000.
+
+Release 2.0 (commit `9630b67`) was never signed off: its run failed
+sign-off's `equiv` on 13 spare flops, which commit `12bf29a` fixed, and it is
+superseded by release 2.1. Both carry release 1.2's quick-ACK mode in the
+RTL, release 1.1's IR fix designed into the power grid, and spare cells for
+metal-only fixes.
+
 - Grid. The spine gets a second set of M5 and M6 straps, row ends beside the
   SRAM halos get M5 straps, and every large clock tree buffer gets short M5
   pieces with via stacks after the tree is built, all found by query (run
   record Power grid of release 2.0).
-- Spare cells. 205 groups of eleven RVT cells (ties, NAND2, NOR2, AND2, OR2,
+- Spare cells. 200 groups of eleven RVT cells (ties, NAND2, NOR2, AND2, OR2,
   AO21, XOR2, buffer, inverter, scan flop) and a spare clock gate in each
-  tile column, 2,263 cells in all, made after global placement so that
+  tile column, 2,208 cells in all, made after global placement so that
   every logic cell lies within 20 um of a full group. The spare flops are on
   the scan chains. The specification, section Spare cells, derives the
   contents, count and spacing and says which layers a fix may change; run
   record Spare cell insertion for release 2.0.
-- Timing aim. The repair on extracted wires aims at the sign-off goals, 33 ps
-  of setup and 11 ps of hold at FF, from the measured offset between the
-  flow and sign-off (Specification, section Repair margins).
+- Timing aim. The repair on extracted wires aims past the sign-off goals,
+  at 37 ps of setup and 11 ps of hold at FF, from the measured offsets
+  between the flow and sign-off (Specification, section Repair margins).
 
 ## Targets and results
 
-The release 2.0 column comes from the clean-checkout run of `make signoff` on
-`9630b67` (run record Sign-off runs, section Release 2.0 run), whose
-sign-off failed only `equiv`. The release
+The release 2.1 column comes from the clean-checkout run of `make signoff` on
+`c22b822` (run record Sign-off runs, section Release 2.1 run). The release
 1.0 and 1.1 columns come from the run on `c96f8dd`, and the release 1.2
 column from the run on `9135147`. SRAM timing rests on slow and fast views
 scaled from the kit's typical-only placeholder, and SRAM power on the stated
 6 and 2 mW, so those figures, the IR drops and virus power among them, are
 estimates.
 
-| target | limit or goal | release 1.0 | release 1.1 | release 1.2 | release 2.0 | by |
+| target | limit or goal | release 1.0 | release 1.1 | release 1.2 | release 2.1 | by |
 |---|---|---|---|---|---|---|
-| setup slack, SS and FF with 5% OCV, both modes | >= 0; 2.0 goal >= +38.974 ps | +38.974 ps | +38.974 ps | +39.002 ps | +41.686 ps | sign-off `slack`, `goals` |
-| hold slack, SS and FF, both modes | >= 0; 2.0 goal >= +10.128 ps | +10.150 ps | +10.128 ps | +10.179 ps | +10.904 ps | sign-off `slack`, `goals` |
-| worst static drop at virus power, VDD / VSS | aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.56 mV | 4.59 / 4.56 mV | 3.73 / 3.44 mV | sign-off `ir`, `make ir-aim` |
-| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | 0.79% | 0.64% | sign-off `ir` |
-| virus power | 2.0 goal <= 199.30 mW | 197.33 mW | 197.37 mW | 197.4 mW | 195.88 mW | sign-off `power`, `goals` |
-| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% | 11.3% | 10.9% | `make power-report` |
-| SLVT share of cells | <= 28% | 8.02% | 8.02% | 8.03% | 8.96% | `make vt-share` |
-| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 FF | 19.8 ps SS, 20.8 FF | 19.8 ps SS, 20.8 FF | 23.2 ps SS, 17.2 FF | `make skew-report` |
-| core_clk port skew, func mode | <= 40 ps | 11.1 ps | 11.8 ps | 11.8 ps | 8.2 ps | sign-off `clocks` |
-| router violations / overflow at the first global route | 0 / <= 25 | 0 / 25 | 0 / 19 (1.0's route) | 0 / 19 (1.0's route) | 0 / 4 | router log, `make overflow` |
+| setup slack, SS and FF with 5% OCV, both modes | >= 0; goal >= +38.974 ps | +38.974 ps | +38.974 ps | +39.002 ps | +41.36 ps | sign-off `slack`, `goals` |
+| hold slack, SS and FF, both modes | >= 0; goal >= +10.128 ps | +10.150 ps | +10.128 ps | +10.179 ps | +10.78 ps | sign-off `slack`, `goals` |
+| worst static drop at virus power, VDD / VSS | aim 4.6 mV | 5.51 / 5.38 mV | 4.59 / 4.56 mV | 4.59 / 4.56 mV | 4.13 / 3.48 mV | sign-off `ir`, `make ir-aim` |
+| static IR drop at 1.2 times virus power | <= 3% | 0.95% | 0.79% | 0.79% | 0.71% | sign-off `ir` |
+| virus power | goal <= 199.30 mW | 197.33 mW | 197.37 mW | 197.4 mW | 196.61 mW | sign-off `power`, `goals` |
+| idle / sustained standard-cell power, TT | <= 15% | 11.3% | 11.3% | 11.3% | 10.8% | `make power-report` |
+| SLVT share of cells | <= 28% | 8.02% | 8.02% | 8.03% | 7.47% | `make vt-share` |
+| core_clk skew over register clock pins | <= 60 ps | 21.4 ps SS, 21.0 FF | 19.8 ps SS, 20.8 FF | 19.8 ps SS, 20.8 FF | 20.2 ps SS, 14.9 FF | `make skew-report` |
+| core_clk port skew, func mode | <= 40 ps | 11.1 ps | 11.8 ps | 11.8 ps | 10.0 ps | sign-off `clocks` |
+| router violations / overflow at the first global route | 0 / <= 25 | 0 / 25 | 0 / 19 (1.0's route) | 0 / 19 (1.0's route) | 0 / 11 | router log, `make overflow` |
 | die area (frozen outline 332.316 x 222.48 um) | <= 74,000 um2 | 73,934 um2 | 73,934 um2 | 73,934 um2 | 73,934 um2 | sign-off `goals` |
 | event to ACK, `QUICKACK` clear / set | <= 12 cycles | 11 | 11 | 11 / 11 | 11 / 11 | bench |
 | same-connection interval, `QUICKACK` clear / set | <= 2 cycles | 2 | 2 | 2 / 2 | 2 / 2 | bench |
 | sustained load, `QUICKACK` clear | >= 0.99 events, 0.2475 lines a cycle | 1.00, 0.25 | 1.00, 0.25 | 1.00, 0.25 | 1.00, 0.25 | bench `+test=sustained` |
-| spare cells: groups, cells, largest distance to a full group | <= 20 um | none | none | none | 205, 2,263, 18.85 um | `make spare-report` |
-| cells (synthesized), spares apart | planned 80,000, size bar 120,000 | 92,583 | 92,583 | 92,583 and 82 by the ECO | 91,150 and 2,263 spares | sign-off `size`, `make utilization` |
-| utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | same | same | 56.5% placed, 58.7% routed | `make utilization` |
+| spare cells: groups, cells, largest distance to a full group | <= 20 um | none | none | none | 200, 2,208, 18.31 um | `make spare-report` |
+| cells (synthesized), spares apart | planned 80,000, size bar 120,000 | 92,583 | 92,583 | 92,583 and 82 by the ECO | 91,662 and 2,208 spares | sign-off `size`, `make utilization` |
+| utilization, cells and macros over the core | 57% at the freeze | 56.7% placed, 58.9% routed | same | same | 56.6% placed, 58.8% routed | `make utilization` |
 
-Release 2.0 is a new layout and gives back none of the released figures: its
+Release 2.1 is a new layout and gives back none of the released figures: its
 setup and hold are above release 1.2's, its drops are below the aim on both
-rails, and idle fell from 11.3% to 10.9% of sustained, because the rebuilt
-clock tree draws 0.49 mW less at idle than in release 1.1's power report,
-most of it in the `coh_clk` trunk. The overflow of releases 1.1 and 1.2 was
-release 1.0's route's,
-since their ECO's incremental routes stored no markers; release 2.0's is
-read from its own first global route.
+rails, and idle is 10.8% of sustained against release 1.2's 11.3%. The
+overflow of releases 1.1 and 1.2 was release 1.0's route's, since their
+ECO's incremental routes stored no markers; release 2.1's is read from its
+own first global route. Release 2.0's run, which was not signed off, read
+setup +41.686 ps, hold +10.904 ps, 195.88 mW and overflow 4 (run record
+Sign-off runs, section Release 2.0 run).
 
 ## Older releases
 
@@ -124,29 +129,22 @@ figures. Their pictures are in `doc/images/release10`, `release11` and
 
 ## Status
 
-Closed in release 2.0 (layout of commit `9630b67`):
+Closed in release 2.1 (layout of commit `c22b822`):
 
-- both ECO changes designed into a layout that the source builds, with every
-  goal of release 1.2 met or bettered (above)
+- the whole sign-off, SIGNOFF PASS with every goal met, from a clean
+  checkout, with the views and checksums in the release note
+- the two bank defects, each with a bench case that fails on the RTL before
+  the fix and passes after it, and the functional constraints without the
+  switch that could drop their case analysis
+- sign-off's size check against the requirements' 80,000 cells (91,662
+  synthesized against a bar of 120,000)
 - spare cells for metal-only fixes, on the scan chains, with the project's
-  own proof accepting exactly the spare flops as unread registers
-- the five findings of the release 2.0 plan's review (Design review, section
-  Release 2.0 plan)
-- CI steady on four clean-clone runs, two of `9630b67` and `6c7c532` and
-  two of `12bf29a`, each passing 36 of 36 targets in 17 to 19 minutes, with
-  an equivalence fault case that ends in a definite difference at a named
-  point (run record Sign-off runs, section CI runs of release 2.0)
-- overflow measured on release 2.0's own global route, and the three
-  hand-off reports regenerated from release 2.0's sign-off run
+  own proof accepting exactly the 200 spare flops as unread registers
+- overflow measured on release 2.1's own global route, and the three
+  hand-off reports regenerated from its sign-off run
 
 Open or weak:
 
-- Release 2.0 is not signed off. Its run failed sign-off's `equiv` on 13
-  undecided spare flops. The fix (commit `12bf29a`) passed `equiv` and
-  `slack` in a partial run. The whole sign-off of its layout, its own checks
-  and its views and checksums are still to be run, and the release note,
-  pictures and reports then to be taken from that run. The hand-off views
-  listed in the release note are those of `9630b67`.
 - The four-bank bench misses the eight-bank targets in the runs `sustained`
   and `virus`; every other run passes at that size (`signoff/pending`).
 - Two hand-made mutants of the quick-ACK logic survive and no port test can
@@ -154,9 +152,33 @@ Open or weak:
   already in the pipeline when the bank copy changes, which the
   specification lets see either value, and `!c2_dack[1]` stuck at 1 in
   `quick_clear` only clears an entry that is already zero. Four of sign-off's
-  drawn mutants survive, as in the earlier releases: `turn_snoop` inverted,
-  which changes only an order that the specification leaves free, and three
-  clock-enable stuck-at-1 faults, which change no port behaviour.
+  drawn mutants survive, of the same kinds as in the earlier releases:
+  `turn_snoop` inverted, which changes only an order that the specification
+  leaves free, and three clock-enable stuck-at-1 faults, which change no
+  port behaviour.
+- In `open_after_reset` the first `OPEN` response alone cannot show the old
+  fault. The interface lets an `OPEN` and a pointer update apply in either
+  order, so the bench rejects kind 4 only when the new line left the agent
+  after the response. On the RTL before the fix the case fails one step
+  later, when `consumed` jumps to the old line's pointer.
+- `mss_write` shows the old mix only for a write from 100 to 9000. From 9000
+  to 100 the old value sends nothing, so no threshold is used.
+- The reference model is looser than the specification around an `MSS`
+  write. An update counts as pending until an ACK or a quiet point confirms
+  it, an update pending across two writes may see only its own value or the
+  last, and timer events take the current `MSS`.
+- During a core reset the snoop ingress takes one line from the FIFO into
+  its line register and returns a credit for it. The line is kept and
+  applied after the init pass, but the Interface specification's Resets
+  table and the comment at the pop in `rtl/snoop_ingress.sv` say that a
+  core reset pops nothing, and the bench does not check this point.
+- The bench runs only the rated clocks (`coh_clk` at 1.25 `core_clk`
+  periods). No run in this repository covers the edges of the clock band
+  that the Interface specification gives, nor measures the delayed-ACK
+  bound of about 64 cycles.
+- The clock tree stage's hold buffers on `u_rx.skid_data` stay, three on
+  each bit, although the flow read +58 ps of hold at FF on one such path.
+  No step removes hold buffers (run record Timing closure of release 2.1).
 - The equivalence checker accepts the spare flops as unread only in a run
   that starts from both resets, with the synthesized netlist as the golden
   design. The spare clock gates are dropped from its copy of the netlist
@@ -176,11 +198,14 @@ Open or weak:
   earlier connection (Interface specification, section Opening a
   connection).
 
-RTL freeze was declared at commit `ac8aa9c`. Three RTL changes followed:
+RTL freeze was declared at commit `ac8aa9c`. Four RTL changes followed:
 commit `c6101a7` fixes finding 14 of the design review, commit `6b98d71`
 registers the root-gate enables, with the power report of the layout of
-`664abf8` as its reason, and commit `574d8d7` takes release 1.2's quick-ACK
-change into `rtl/`, with release 1.2's change request as its reason.
+`664abf8` as its reason, commit `574d8d7` takes release 1.2's quick-ACK
+change into `rtl/`, with release 1.2's change request as its reason, and
+commit `ef6af36` fixes two bank defects found at the ports (an `OPEN` that
+matched the init value of `consumed` after a core reset, and an `MSS` write
+that one segment could see half old and half new).
 
 ## Building
 
@@ -231,6 +256,6 @@ grep, sed, awk, diffutils, findutils) are not listed.
 - [doc/interface.rst](doc/interface.rst): ports, descriptors, registers and the update rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with `ACK_CTRL`, the chains and the spares
-- [doc/virus_ir.rst](doc/virus_ir.rst), [doc/power.rst](doc/power.rst), [doc/slvt_share.rst](doc/slvt_share.rst): the virus IR, power and SLVT share reports of release 2.0
+- [doc/virus_ir.rst](doc/virus_ir.rst), [doc/power.rst](doc/power.rst), [doc/slvt_share.rst](doc/slvt_share.rst): the virus IR, power and SLVT share reports of release 2.1
 - [doc/release.rst](doc/release.rst): the release note
 - [runs/](runs/): the runs table and the records of the runs that decided something
