@@ -115,9 +115,11 @@ Sign-off runs, section Release 2.0 run).
 ## Older releases
 
 Releases 1.0 (commit `b743c9e`), 1.1 (`c96f8dd`) and 1.2 (`9135147`) were
-built as release 1.0's flow and two ECOs on its routed database. Their ECO
-scripts, patches and sign-off levels left main with release 2.0, since they
-start from databases that 2.0 does not build, and CI no longer builds them.
+built as release 1.0's flow and two ECOs on its routed database. The ECO
+scripts and patches stay in `eco/` as they stood at `9135147`, and they run
+only at that commit: they start from databases that this tree does not
+build, so neither its build nor CI uses them, and their make rules and
+sign-off levels are at that commit alone.
 `make old-releases` extracts `9135147`, which holds all of them, rebuilds the
 three releases' views there in `build/old_releases/`, and compares their GDS
 and netlists with the six lines of `runs/release_checksums.txt`; a release
