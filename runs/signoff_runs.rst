@@ -697,6 +697,18 @@ reports, the pictures and the spare list were drawn from this run afterwards
 in the same clone (``make ir-map reports ir-spots layout-images spare-list``,
 with the image folder ``doc/images/release21``).
 
+CI run of release 2.1
+---------------------
+
+``.ci/run`` ran once on ``3b0dc2f`` (the release 2.1 layout of ``c22b822``
+with its documents and reports), in a clean clone with ``build/`` a link to
+an empty folder and an empty home, after the release run had ended. It
+passed all 36 targets in 987 s. The equivalence fault case ended in a
+definite difference at a named point::
+
+   gate _097013_ at the D pin of bank_gen[0].u_bank.c2_dl_hold$_DFF_P_ made an AND gate
+   not equivalent at bank_gen[0].u_bank.g_context[1].u_sram.u_macro.we_in, as expected
+
 CI runs of release 2.0
 ----------------------
 

@@ -45,7 +45,7 @@ the whole flow rather than an ECO on the spare cells:
   Two bench cases cover these (`open_after_reset`, `mss_write`), and both
   fail on the RTL before the fix.
 - Constraints. The functional mode always holds `scan_en` and `test_mode`
-  at 0; the environment switch that could drop that is gone.
+  at 0. The environment switch that could drop that is gone.
 - Flow. The repair on extracted wires reads the constraints again on
   extracted wires, may size the port buffers but not remove them, and aims
   at 37 ps of setup (run record Timing closure of release 2.1).
@@ -144,6 +144,11 @@ Closed in release 2.1 (layout of commit `c22b822`):
   own proof accepting exactly the 200 spare flops as unread registers
 - overflow measured on release 2.1's own global route, and the three
   hand-off reports regenerated from its sign-off run
+- CI (`.ci/run`, which calls `make test`) passed 36 of 36 targets in 987 s
+  in a clean clone of `3b0dc2f`, with an empty home and an empty build
+  folder (run record Sign-off runs, section CI run of release 2.1). The
+  later commits change only documents and bring back `eco/`, which
+  neither the build nor CI reads.
 
 Open or weak:
 
