@@ -379,10 +379,13 @@ between 0.75 and 1.4 ``core_clk`` periods (1.25 at the rated clocks).
 event               effect
 ==================  ======================================================================================
 ``core_rst_n``      The core domain is cleared: queues, pipelines, registers, the tick counter and the
-alone               ACK output. The snoop FIFO is neither popped nor cleared, and the credit link keeps
-                    running. After release an init pass writes a closed context with ``dack`` = 11 and an
-                    empty deadline entry for every connection (256 cycles); ``rx_ready`` then rises. Lines
-                    left in the FIFO are applied after the init pass, in order, ahead of every later line.
+alone               ACK output. The snoop FIFO is not cleared, and the credit link keeps running. While
+                    the core domain is in reset or in its init pass, at most one line moves from the FIFO
+                    into the fan-out's line register, and its credit comes back. After release an init
+                    pass writes a closed context with ``dack`` = 11 and an empty deadline entry for every
+                    connection (256 cycles); ``rx_ready`` then rises. The line held in the line register
+                    and the lines left in the FIFO are applied after the init pass, in the order sent
+                    (the held line first), ahead of every later line.
                     The host reopens each connection as in "Opening a connection". Until a line that
                     carries the connection's slot has been applied, its ``OPEN`` is refused with ``ack``
                     = 0.

@@ -71,8 +71,7 @@ Open items
 
 The README's Status section lists what stays open, among it the four-bank
 rates, the surviving mutants, the limits of the two new bench cases and of
-the reference model around an ``MSS`` write, the one line that a core reset
-moves into the snoop line register, and the estimated SRAM figures.
+the reference model around an ``MSS`` write, and the estimated SRAM figures.
 
 Release 2.0
 -----------

@@ -396,11 +396,15 @@ The outcome of each reset alone and of both is given in the Interface
 specification, section Resets. Inside the block it comes to this.
 
 - ``core_rst_n`` clears the banks, queues, pipelines, ``rx_ingress``, the
-  arbiter, the timebase and the core side of the fan-out. After release each
-  bank writes a closed context with ``dack`` code 11 and an empty deadline
-  row into every row of all its SRAMs in parallel (256 cycles) and then
-  raises ``init_done``.
-  ``rx_ready`` and FIFO pops wait for every bank's ``init_done``.
+  arbiter, the timebase, and the fan-out's bank credits and output register.
+  After release each bank writes a closed context with ``dack`` code 11 and
+  an empty deadline row into every row of all its SRAMs in parallel (256
+  cycles) and then raises ``init_done``.
+  ``rx_ready`` and the fan-out wait for every bank's ``init_done``. The
+  fan-out's line register belongs to the read side of the FIFO and is not
+  cleared by ``core_rst_n``. Before the init pass ends it can take one line
+  from the FIFO, which returns that line's credit; the line stays in the
+  register and is the first sent to the banks after the init pass.
 - ``coh_rst_n`` clears the input registers, the FIFO write side and the
   credit state on ``coh_clk``, and the FIFO read side on ``core_clk``. After
   release the credits are returned only once the read side has left reset,

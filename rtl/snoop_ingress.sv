@@ -83,7 +83,10 @@ module snoop_ingress #(
 
   // LINE REGISTER
   // The line register belongs to the read side of the FIFO. It is cleared by
-  // the coherence reset and kept through a core reset, which pops nothing.
+  // the coherence reset and kept through a core reset. The FIFO pops whenever
+  // the register is empty, and only send waits for init_done, so while the
+  // core domain is in reset or in its init pass at most one line moves into
+  // the register and its credit returns; that line is sent first afterwards.
   assign pop = fifo_valid & (~line_valid | (send & last_beat));
 
   always_ff @(posedge core_clk) begin

@@ -147,8 +147,11 @@ Closed in release 2.1 (layout of commit `c22b822`):
 - CI (`.ci/run`, which calls `make test`) passed 36 of 36 targets in 987 s
   in a clean clone of `3b0dc2f`, with an empty home and an empty build
   folder (run record Sign-off runs, section CI run of release 2.1). The
-  later commits change only documents and bring back `eco/`, which
-  neither the build nor CI reads.
+  later commits change documents, bring back `eco/`, which neither the
+  build nor CI reads, and change one comment in `rtl/snoop_ingress.sv`.
+  `make synth` on the source with that comment (run of 2026-12-25, own
+  build folder) gave a netlist identical to the one of release 2.1's
+  sign-off run (SHA-256 `37e729c3`).
 
 Open or weak:
 
@@ -174,11 +177,6 @@ Open or weak:
   write. An update counts as pending until an ACK or a quiet point confirms
   it, an update pending across two writes may see only its own value or the
   last, and timer events take the current `MSS`.
-- During a core reset the snoop ingress takes one line from the FIFO into
-  its line register and returns a credit for it. The line is kept and
-  applied after the init pass, but the Interface specification's Resets
-  table and the comment at the pop in `rtl/snoop_ingress.sv` say that a
-  core reset pops nothing, and the bench does not check this point.
 - The bench runs only the rated clocks (`coh_clk` at 1.25 `core_clk`
   periods). No run in this repository covers the edges of the clock band
   that the Interface specification gives, nor measures the delayed-ACK
