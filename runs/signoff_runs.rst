@@ -709,6 +709,14 @@ definite difference at a named point::
    gate _097013_ at the D pin of bank_gen[0].u_bank.c2_dl_hold$_DFF_P_ made an AND gate
    not equivalent at bank_gen[0].u_bank.g_context[1].u_sram.u_macro.we_in, as expected
 
+``.ci/run`` ran again on ``2bad34a``, which adds to ``3b0dc2f`` the ECO
+scripts of releases 1.1 and 1.2 in ``eco/`` and corrected documents and one
+comment in ``rtl/snoop_ingress.sv``, in a clean clone with an empty
+``build/`` and an empty home. It passed all 36 targets in 1,011 s (sum of
+the targets' times), with the same named point in the equivalence fault
+case. Its synthesized netlist has the SHA-256 ``37e729c3`` of release 2.1's
+sign-off run.
+
 CI runs of release 2.0
 ----------------------
 

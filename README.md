@@ -145,12 +145,12 @@ Closed in release 2.1 (layout of commit `c22b822`):
 - overflow measured on release 2.1's own global route, and the three
   hand-off reports regenerated from its sign-off run
 - CI (`.ci/run`, which calls `make test`) passed 36 of 36 targets in 987 s
-  in a clean clone of `3b0dc2f`, with an empty home and an empty build
-  folder (run record Sign-off runs, section CI run of release 2.1). The
-  later commits change documents, bring back `eco/`, which neither the
-  build nor CI reads, and change one comment in `rtl/snoop_ingress.sv`.
-  `make synth` on the source with that comment (run of 2026-12-25, own
-  build folder) gave a netlist identical to the one of release 2.1's
+  in a clean clone of `3b0dc2f`, and again in 1,011 s in a clean clone of
+  `2bad34a`, each with an empty home and an empty build folder (run record
+  Sign-off runs, section CI run of release 2.1). Since `c22b822` the
+  commits change documents, bring back `eco/`, which neither the build nor
+  CI reads, and change one comment in `rtl/snoop_ingress.sv`. The CI run on
+  `2bad34a` synthesized a netlist identical to the one of release 2.1's
   sign-off run (SHA-256 `37e729c3`).
 
 Open or weak:
