@@ -180,7 +180,9 @@ Open or weak:
 - The bench runs only the rated clocks (`coh_clk` at 1.25 `core_clk`
   periods). No run in this repository covers the edges of the clock band
   that the Interface specification gives, nor measures the delayed-ACK
-  bound of about 64 cycles.
+  bound of about 64 cycles. No bench case checks the credit that comes back
+  during a core reset for the one line moved into the fan-out's line
+  register (Interface specification, section Resets).
 - The clock tree stage's hold buffers on `u_rx.skid_data` stay, three on
   each bit, although the flow read +58 ps of hold at FF on one such path.
   No step removes hold buffers (run record Timing closure of release 2.1).
